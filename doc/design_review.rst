@@ -1,0 +1,142 @@
+==========================
+Shelduck-VSW design review
+==========================
+
+1 Review of the architecture plan
+=================================
+
+The architecture plan of Shelduck-VSW was reviewed against the requirements
+before design work began. The review worked concrete cases through the plan
+and reported only faults that it could show. Each finding is listed below with
+its failing case, its severity, the fix that the specification now carries and
+the run or flow result that covers it. Run names are those of the testbench.
+
++--------+--------------------------------------+-----------+--------------------------------+------------------------+
+| Item   | Failing case                         | Severity  | Fix                            | Covered by             |
++========+======================================+===========+================================+========================+
+| DR-1   | A bin's word blocked at the head of  | serious   | Per-bin slot queues in the     | axi_stress and every   |
+|        | one bank queue lets the bin's next   |           | tile. Only a bin's head word   | run's stream           |
+|        | word reach a free bank first, and    |           | requests, and after position 7 | comparison, with the   |
+|        | that word overwrites word 0 of a     |           | the bin waits until the top    | in-order assertion     |
+|        | line that is not yet complete.       |           | reports the line read.         |                        |
++--------+--------------------------------------+-----------+--------------------------------+------------------------+
+| DR-2   | A stream whose last line never       | serious   | At the end of a pass every     | pass_end               |
+|        | reaches position 7 was never         |           | line holding a word drains,    |                        |
+|        | written, a bin with fewer than eight |           | with WSTRB covering only the   |                        |
+|        | words wrote nothing, and the pass    |           | positions written in the pass. |                        |
+|        | still reported done.                 |           |                                |                        |
++--------+--------------------------------------+-----------+--------------------------------+------------------------+
+| DR-3   | With one word of storage per bin, 16 | serious   | Per-bin slot queues of D words | dense, with the        |
+|        | words bound for one bank take 15     |           | (now 10), whose free entries   | slot-overflow          |
+|        | cycles to leave, while the escape    |           | the flow control counts.       | assertion              |
+|        | pattern completes a bin's next word  |           |                                |                        |
+|        | 11 primitives later and the encoder  |           |                                |                        |
+|        | cannot stall.                        |           |                                |                        |
++--------+--------------------------------------+-----------+--------------------------------+------------------------+
+| DR-4   | With the next pass's first primitive | serious   | A pass runs from a START       | back_to_back           |
+|        | waiting, the link reopened right     |           | written by software to DONE,   |                        |
+|        | after the flush, so every            |           | and the link stays closed in   |                        |
+|        | pointer-table access between passes  |           | between.                       |                        |
+|        | met a running pass and got SLVERR.   |           |                                |                        |
++--------+--------------------------------------+-----------+--------------------------------+------------------------+
+| DR-5   | The reserve of one entry per bin     | moderate  | The specification defines W    | dense, with the        |
+|        | holds only while W is at most 11,    |           | and R = ceil(W / 11), and      | 11-primitive assertion |
+|        | and two spare latency stages placed  |           | spare cycles go after the      | in every run           |
+|        | before the slots make W 12.          |           | slots.                         |                        |
++--------+--------------------------------------+-----------+--------------------------------+------------------------+
+| DR-6   | A core reset after the first beat of | serious   | The first reset stage clears   | core_reset             |
+|        | a burst left the fabric waiting for  |           | every port valid flop, a core  |                        |
+|        | WLAST, so later beats landed in the  |           | reset abandons open bursts,    |                        |
+|        | wrong line, and the pipelined reset  |           | and the fabric's port is reset |                        |
+|        | kept AWVALID and WVALID high into    |           | with rst_n.                    |                        |
+|        | reset.                               |           |                                |                        |
++--------+--------------------------------------+-----------+--------------------------------+------------------------+
+| DR-7   | The top's slot status is several     | moderate  | pass_end waits W cycles after  | pass_end               |
+|        | cycles old, so a pass_end right      |           | the last accepted primitive    |                        |
+|        | after a dense primitive could reach  |           | and until every slot is empty, |                        |
+|        | the encoders while slots still held  |           | then travels the primitive     |                        |
+|        | that primitive's words.              |           | pipeline.                      |                        |
++--------+--------------------------------------+-----------+--------------------------------+------------------------+
+| DR-8   | A one-cycle clk pulse launched       | moderate  | Events towards cfg_clk are     | registers (both        |
+|        | between two cfg_clk edges is never   |           | sticky levels that software    | cfg_clk phases) and    |
+|        | seen by cfg_clk, and a one-cycle     |           | clears, and commands towards   | axi_stress (error      |
+|        | cfg_clk strobe lasts two clk cycles  |           | clk are toggles.               | responses)             |
+|        | and acts twice.                      |           |                                |                        |
++--------+--------------------------------------+-----------+--------------------------------+------------------------+
+| DR-9   | A cfg_clk reset in mid-pass returned | moderate  | START latches the              | cfg_reset              |
+|        | the bin size that the tiles were     |           | configuration in the core      |                        |
+|        | using to its default, and a pass     |           | domain, and the pass status    |                        |
+|        | completion during that reset was     |           | and error bits live there.     |                        |
+|        | lost.                                |           |                                |                        |
++--------+--------------------------------------+-----------+--------------------------------+------------------------+
+| DR-10  | At 20 or 24 bins per tile the pass   | minor     | Only 12 and 16 bins per tile   | sizing record in runs/ |
+|        | has 160 or 192 bins, which need 5 or |           | are used, and a tile far from  |                        |
+|        | 6 words per cycle at 0.999 bits per  |           | its cell estimate corrects the |                        |
+|        | bin against the 4 that the buffer    |           | planned size instead.          |                        |
+|        | and the AXI port carry.              |           |                                |                        |
++--------+--------------------------------------+-----------+--------------------------------+------------------------+
+| DR-11  | A 40 um keep-out inside the 50 um    | serious   | The keep-out sits in the upper | floorplan check in CI  |
+|        | spine leaves 10 um, or 364 M4 and M6 |           | tile row between the first and | and the top's          |
+|        | tracks, while the broadcast and its  |           | second tiles from the west, so | global-route overflow  |
+|        | return to the western tiles alone    |           | no spine wire passes it.       |                        |
+|        | need over 400 wires.                 |           |                                |                        |
++--------+--------------------------------------+-----------+--------------------------------+------------------------+
+| DR-12  | When all bins receive the same bits, | serious   | Bin b's stream starts at line  | lockstep and virus     |
+|        | every bin completes its lines in one |           | position b mod 8, with partial |                        |
+|        | 32-cycle window, the drain needs 256 |           | first and last lines under     |                        |
+|        | cycles for them, and the waiting     |           | WSTRB, so at most 16 lines     |                        |
+|        | bins stall the link. The virus is    |           | complete together.             |                        |
+|        | the same case at one bit per bin.    |           |                                |                        |
++--------+--------------------------------------+-----------+--------------------------------+------------------------+
+| DR-13  | With each rail's bumps about 71 um   | moderate  | The 3% is split as 0.5% for    | IR-drop sign-off at    |
+|        | apart, the top's estimated drop at   |           | the tile and 2.5% for the top  | both levels            |
+|        | virus power was near 1.9% against a  |           | at 1.25 times virus power,     |                        |
+|        | share of 1.6%, while a tile fed over |           | locked as 0.4% and 2.0% at     |                        |
+|        | its whole area needs far less than   |           | virus power.                   |                        |
+|        | its 0.8%.                            |           |                                |                        |
++--------+--------------------------------------+-----------+--------------------------------+------------------------+
+
+Points that the review raised without a failing case are settled in the
+specification. The write master allows 64 outstanding bursts, request and grant
+are pipelined over two cycles, ``negate`` acts before the corner is chosen, the
+bin-size range and the 32-bit sum width are derived, the sustained workload
+uses adjacent triangles, and the tile's area is derived from its synthesis with
+slots and scan included.
+
+2 Review of the specification
+=============================
+
+The specification was reviewed again after the fixes above. The cases that
+this second review found are listed below.
+
++--------+--------------------------------------+-----------+--------------------------------+------------------------+
+| Item   | Failing case                         | Severity  | Fix                            | Covered by             |
++========+======================================+===========+================================+========================+
+| R2-1   | The last run of misses before        | serious   | The flush emits the pending    | pass_end               |
+|        | pass_end was never coded, so a       |           | run as an implied hit before   |                        |
+|        | decoder counting up to the pass's    |           | padding the last word.         |                        |
+|        | primitive count read past the        |           |                                |                        |
+|        | stream's end into stale memory.      |           |                                |                        |
++--------+--------------------------------------+-----------+--------------------------------+------------------------+
+| R2-2   | The ready flop did not see the       | serious   | The next state of prim_ready   | pass_end               |
+|        | pass_end transfer, so the link       |           | sees the pass_end transfer, so |                        |
+|        | accepted one more primitive after    |           | prim_ready is low in the       |                        |
+|        | pass_end into the closing pass.      |           | following cycle.               |                        |
++--------+--------------------------------------+-----------+--------------------------------+------------------------+
+| R2-3   | A reset of one domain alone cleared  | serious   | The copies load the toggles    | core_reset and         |
+|        | the toggles or their copies on one   |           | while either domain is in      | cfg_reset              |
+|        | side only, and the difference acted  |           | reset and for one cycle after, |                        |
+|        | as a false command, for example a    |           | so no command acts.            |                        |
+|        | START after a core reset.            |           |                                |                        |
++--------+--------------------------------------+-----------+--------------------------------+------------------------+
+| R2-4   | Line completions of many bins fell   | serious   | D = 10, which holds the 8      | lockstep               |
+|        | together some time after the start,  |           | words that a bin codes while   |                        |
+|        | and with short slot queues the       |           | all 128 lines drain, plus the  |                        |
+|        | waiting bins held the link near 0.67 |           | reserve and a spare.           |                        |
+|        | primitives per cycle.                |           |                                |                        |
++--------+--------------------------------------+-----------+--------------------------------+------------------------+
+| R2-5   | A virus that hits every bin in every | moderate  | The virus draws random hits    | virus and the          |
+|        | primitive codes a single 1 each      |           | with short misses (runs of 0   | toggle-rate script per |
+|        | time, so its words were all ones and |           | to 2) per bin, so codes and    | unit                   |
+|        | the word registers barely toggled.   |           | words vary.                    |                        |
++--------+--------------------------------------+-----------+--------------------------------+------------------------+

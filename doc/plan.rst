@@ -1,0 +1,880 @@
+==========================
+Shelduck-VSW specification
+==========================
+
+1 Design
+========
+
+Shelduck-VSW is the visibility-stream writer of the GPU's binning pass. It
+accepts one primitive per cycle from the setup unit, tests it against every bin
+of the pass, run-length codes each bin's visibility bits and writes each bin's
+coded stream to memory in 32-byte lines. The core clock is 1.1 GHz, so that
+binning keeps pace with the geometry front end's 1.1 G primitives/s. The block
+is built in ASAP7 as a top level that holds eight copies of one hardened tile
+and five SRAMs.
+
+The block sustains one primitive per cycle while the coded output averages
+under one bit per bin per primitive. Above that density the link is throttled
+and no data is lost.
+
+1.1 Data flow
+-------------
+
+The setup unit delivers a primitive over a 208-bit valid/ready link on the west
+edge. The top registers it and broadcasts it along a horizontal spine to eight
+identical tiles. Each tile owns 16 bins in a group of 4 rows by 4 columns. Its
+edge-test unit evaluates the three edge equations at each bin's trivial-reject
+corner and combines the result with the primitive's bounding box into one
+visibility bit per bin. Sixteen encoders code these bits with an order-0
+Exp-Golomb code into 32-bit partial words held in flops. Filled words wait in
+per-bin slot queues and leave the tile tagged with their bin and line position.
+
+The top merges the tiles' words into a write-combining buffer of four 128 x 64
+1R1W SRAMs with write masks, which holds one 32-byte line for each bin. When a
+bin's line is complete, the drain reads it from all four banks in one cycle,
+and the 128-bit AXI4 write master writes it to the address that the pointer
+table holds for the bin. The pointer table is one 128 x 64 single-port SRAM.
+Configuration, commands and the pointer table are reached over AXI4-Lite at
+half the core clock.
+
+The top's units are listed below in the order of the data flow.
+
+=============  ==================================================================
+Unit           Function
+=============  ==================================================================
+vsw_link_in    Port register of the primitive link, flow control, pass start and
+               pass_end sequencing
+vsw_bcast      Two-stage broadcast of the registered primitive along the spine
+vsw_merge      Request and grant per bank over the eight tiles, one word per bank
+               per cycle, pipelined over two cycles
+vsw_wcb        Buffer control with four ``vsw_wcb_ram`` banks, per-bin line
+               position and drain-pending bits
+vsw_drain      Reads a completed line from all four banks in one cycle and queues
+               it for the write master
+vsw_ptr        Pointer table (``vsw_ptr_ram``), read-modify-write of base and line
+               count for each line
+vsw_axi_wr     AXI4 write master, one 2-beat burst per line, up to 64 outstanding
+vsw_cfg        AXI4-Lite slave, registers and interrupt (``cfg_clk`` domain)
+vsw_cfg_cmd    Core-domain side of the registers, commands and status
+=============  ==================================================================
+
+The tile's units are listed below.
+
+=============  ==================================================================
+Unit           Function
+=============  ==================================================================
+vsw_tile_in    Input register and replicated fan-out registers for the bin slices
+vsw_edge       A'x per column and B'y per row for each edge, per-bin sums at the
+               trivial-reject corner, sign and box test
+vsw_enc        One per bin, with run count, code length, fill position and
+               partial word
+vsw_oq         Per-bin slot queues, one request per bank from the bins' head
+               words, slot status for the top
+=============  ==================================================================
+
+1.2 Tile ports
+--------------
+
+Every tile output is a flop. Every tile input is captured by a flop before use,
+except that ``wo_grant`` and the line-read notice may drive logic ahead of their
+first flop. The tile's port budgets are derived from the top's timing and are
+not part of the locked limits. The ports are listed below.
+
+=============  ====  =====  ======================================================
+Port           Dir   Width  Function
+=============  ====  =====  ======================================================
+clk            in    1      Core clock
+rst_n          in    1      Core reset from the top's reset pipeline, registered
+                            once more in the tile
+scan_en        in    1      Scan shift enable, also the clock gates' test enable
+scan_in        in    4      Scan chain inputs
+scan_out       out   4      Scan chain outputs
+tile_index     in    3      Tile position t, tied at the top
+cfg_bin_size   in    2      BIN_SIZE latched at START, static during a pass
+bc_valid       in    1      Broadcast primitive valid
+bc_data        in    208    Broadcast primitive
+wo_req         out   4      Request per bank
+wo_grant       in    4      Grant per bank for the request made two cycles
+                            earlier, at most one bit set
+wo_valid       out   1      Granted word valid
+wo_bank        out   2      Bank of the word
+wo_bin         out   4      Local bin l of the word
+wo_pos         out   3      Line position p of the word
+wo_data        out   32     The word
+wo_read_valid  in    1      Line-read notice for this tile
+wo_read_bin    in    4      Local bin whose line was read
+wo_space_ok    out   1      Every bin has at least R free slot entries
+wo_empty       out   1      Every slot queue is empty and no request or word is
+                            in flight in the tile
+=============  ====  =====  ======================================================
+
+2 Levels and sizes
+==================
+
+The design has two sign-off levels. Their sign-off names are the module names
+below, and the cell figures count standard cells.
+
+==============================  =========  =============  ===========
+Level                           Module     Planned cells  Cells limit
+==============================  =========  =============  ===========
+Tile (hardened, eight copies)   vsw_tile   26,000         52,000
+Top (own logic, five SRAMs)     vsw_top    14,000         28,000
+==============================  =========  =============  ===========
+
+The size parameter is ``TILE_BIN_COLS`` in the package ``vsw_pkg``, planned at
+4. A tile holds 4 rows of ``TILE_BIN_COLS`` bins. The pass is a grid of
+8 x ``TILE_BIN_COLS`` columns (gx) by 4 rows (gy), and tile t owns columns
+gx = t x ``TILE_BIN_COLS`` + c for c from 0 to ``TILE_BIN_COLS`` - 1 in all four
+rows. The global bin number is b = t x ``BINS_PER_TILE`` + gy x ``TILE_BIN_COLS``
++ c, and the local bin number inside the tile is l = gy x ``TILE_BIN_COLS`` + c.
+
+The sizes that follow from the parameter are derived below.
+
+=================================  =============================  ==================
+Quantity                           Rule                           At 4
+=================================  =============================  ==================
+Bins per tile (``BINS_PER_TILE``)  4 x ``TILE_BIN_COLS``          16
+Bins per pass (``NUM_BINS``)       8 x ``BINS_PER_TILE``          128
+Pass grid                          8 x ``TILE_BIN_COLS`` by 4     32 x 4 bins
+Pass size at bin shift s = 3..6    grid x 2^s pixels              256 x 32 to
+                                                                  2048 x 256
+Words per cycle at 1 bit per bin   ``NUM_BINS`` / 32              4
+Instances                          8 x 26,000 + 14,000            222,000 (estimate)
+                                                                  and 5 SRAMs
+=================================  =============================  ==================
+
+Four words per cycle matches the buffer's four write ports and the write
+master's 128-bit beat per cycle. At 20 or 24 bins per tile the pass would hold
+160 or 192 bins, which need 5 or 6 words per cycle at 0.999 bits per bin, and
+the SRAMs hold 128 rows. Only 3 and 4 are therefore usable values. The
+parameter is set once, from the first tile synthesis, to the value whose cell
+count comes nearest 26,000, and it is never overridden on an instance. If the
+tile is still far from 26,000 at 4, the planned size is corrected and the tile
+is neither padded nor cut. The synthesized counts are recorded in the runs
+record.
+
+3 Primitive format
+==================
+
+A primitive is one 208-bit word, bit 0 being the LSB of ``prim_data``. Edge k
+(0 to 2) occupies bits 62k + 61 to 62k. The fields are listed below.
+
+=======  =============  ========================================================
+Bits     Field          Type and meaning
+=======  =============  ========================================================
+15:0     edge 0 A       signed 16
+31:16    edge 0 B       signed 16
+61:32    edge 0 C       signed 30
+77:62    edge 1 A       signed 16
+93:78    edge 1 B       signed 16
+123:94   edge 1 C       signed 30
+139:124  edge 2 A       signed 16
+155:140  edge 2 B       signed 16
+185:156  edge 2 C       signed 30
+190:186  x_min          unsigned 5, first bin column of the box
+195:191  x_max          unsigned 5, last bin column of the box
+198:196  y_min          unsigned 3, first bin row of the box
+201:199  y_max          unsigned 3, last bin row of the box
+202      inclusive      an edge sum of exactly zero passes
+205:203  edge_en        bit k enables edge k
+206      negate         changes the sign of A, B and C of every edge
+207      pass_end       closes the pass and carries no primitive
+=======  =============  ========================================================
+
+When ``pass_end`` is set, every other bit of the transfer is ignored.
+
+4 Edge test
+===========
+
+4.1 Visibility rule
+-------------------
+
+The bin-size shift is s = 3 + BIN_SIZE, where BIN_SIZE is the CONFIG field
+latched at START, so bins are 8 to 64 pixels square. When ``negate`` is set,
+A' = -A, B' = -B and C' = -C, otherwise the primed values equal the fields.
+The negation is computed with one extra bit, so that -(-32768) is exact, and it
+is applied before the corner is chosen.
+
+The trivial-reject corner of edge k for bin (gx, gy) is the corner at which the
+edge function is largest::
+
+    x = (gx + (A' > 0 ? 1 : 0)) << s
+    y = (gy + (B' > 0 ? 1 : 0)) << s
+    E = A'x + B'y + C'
+
+The edge passes when E > 0, or when E = 0 and ``inclusive`` is set. A disabled
+edge passes. The bin is inside the box when x_min <= gx <= x_max and
+y_min <= gy <= y_max, compared unsigned. A box whose minimum exceeds its maximum
+is empty, and columns and rows beyond the pass grid do not exist. A bin is
+visible when it is inside the box and passes all three edges.
+
+The column term A'x is formed once per column and the row term B'y once per
+row. Each bin adds its column's and its row's terms to C' and takes the sign.
+
+4.2 Sum width
+-------------
+
+The terms are largest in magnitude when A' and B' are 32768 or -32768, in the
+last column (gx = 31) and row (gy = 3), and at the largest shift (s = 6). The
+extremes are listed below.
+
+=======  =======================================  ========================================
+Term     Largest value                            Smallest value
+=======  =======================================  ========================================
+A'x      32768 x 2048 = 67,108,864 (2^26)         -32768 x 1984 = -65,011,712
+B'y      32768 x 256 = 8,388,608 (2^23)           -32768 x 192 = -6,291,456
+C'       536,870,912 (2^29)                       -536,870,912
+E        612,368,384                              -608,174,080
+=======  =======================================  ========================================
+
+A positive coefficient selects the far corner (x up to 32 x 64 = 2048) and a
+negative one the near corner (x up to 31 x 64 = 1984). Every sum lies within
++/- 2^30 (1,073,741,824), so a 31-bit signed sum is exact. The sums are 32 bits
+wide, which leaves one bit of margin. With ``TILE_BIN_COLS`` at 3 the pass has
+24 columns and the terms are smaller.
+
+5 Run-length code
+=================
+
+5.1 Code
+--------
+
+Each bin holds a run count n (0 to 254), a fill position f (0 to 31 bits used),
+a 32-bit partial word P and a count of the words emitted in the pass, of which
+only the value modulo 8 is used. On each accepted primitive a visible bin emits
+the order-0 Exp-Golomb code of n and sets n to 0. A bin that is not visible
+emits the escape code of 255 and sets n to 0 when n is 254, and otherwise
+increments n. The escape therefore stands for 255 misses and no visible bit.
+
+The code of value v is m = v + 1 written in L = 2 x floor(log2 m) + 1 bits,
+which gives (L - 1) / 2 leading zeros. The code lengths are listed below.
+
+==============  ==========  ===========  =====================
+Run v           m           Length L     Code
+==============  ==========  ===========  =====================
+0               1           1            1
+1 to 2          2 to 3      3            01x
+3 to 6          4 to 7      5            001xx
+7 to 14         8 to 15     7            0001xxx
+15 to 30        16 to 31    9            00001xxxx
+31 to 62        32 to 63    11           000001xxxxx
+63 to 126       64 to 127   13           0000001xxxxxx
+127 to 254      128 to 255  15           00000001xxxxxxx
+255 (escape)    256         17           00000000100000000
+==============  ==========  ===========  =====================
+
+Codes are packed MSB first into P from bit 31 - f downward. When f + L >= 32
+the word completes. The first 32 - f code bits fill P, the completed word is
+pushed into the bin's slot queue, the remaining f + L - 32 bits start the new P
+at its MSB, and f becomes (f + L) mod 32. At most one word completes per
+primitive.
+
+The run count, the fill position and the partial word advance once per accepted
+primitive in a single cycle, and no pipelining breaks that loop. The length of
+the next code is held in a register beside the run count, so that the loop is
+an adder and a barrel shift.
+
+5.2 Flush at pass_end
+---------------------
+
+When ``pass_end`` reaches the encoders, a bin whose run count n is above zero
+emits the code of n as if a visible bit followed the last primitive. Then, if f
+is above zero, P is pushed zero padded in its low bits as the bin's last word.
+A bin can push up to two words in the flush. Afterwards n, f, P and the word
+count are zero, so the next pass starts afresh.
+
+A decoder reads the codes MSB first from stream word 0, turning value v into v
+zeros and a one, or into 255 zeros for the escape. It stops when the pass's
+primitive count (PRIM_COUNT) is reached and truncates to it. The implied
+visible bit and the padding are therefore never read as data, and without the
+implied code the decoder would run past the stream's end into stale memory.
+
+5.3 Word rate bound
+-------------------
+
+A bin completes at most one word in any 11 consecutive accepted primitives. The
+flush is excluded. The proof has four steps.
+
+1. A word completes at primitive i only when a code is emitted at i, and every
+   emission leaves n at zero. Every run coded in primitives i + 1 to i + 10
+   therefore starts inside that window, and none of them is an escape, which
+   needs 255 primitives.
+2. After the completion at i, f = f_before + L - 32 <= 31 + 17 - 32 = 16.
+3. A run of v misses and a hit spans v + 1 primitives and costs L(v) bits. The
+   cost per primitive is 1 for v = 0, 1.5 for v = 1, 1 for v = 2, 1.25 for
+   v = 3 and at most 1 for longer runs. Since no run costs more than 1.5 bits
+   per primitive, ten primitives carry at most 15 bits, as five miss-hit
+   pairs.
+4. After primitive i + 10, f <= 16 + 15 = 31, so no word completes before
+   primitive i + 11.
+
+The bound is tight. The sequence below completes two words 11 primitives apart,
+at the first and the twelfth primitive.
+
+================  ========================  =====  ====================
+Primitive         Event                     Bits   Fill after
+================  ========================  =====  ====================
+i                 escape at fill 31         17     16, word completes
+i + 1             hit after no miss         1      17
+i + 2, i + 3      miss, hit                 3      20
+i + 4, i + 5      miss, hit                 3      23
+i + 6, i + 7      miss, hit                 3      26
+i + 8, i + 9      miss, hit                 3      29
+i + 10, i + 11    miss, hit                 3      0, word completes
+================  ========================  =====  ====================
+
+The testbench asserts the bound in every run.
+
+6 Flow control
+==============
+
+6.1 Window and reserve
+----------------------
+
+The top accepts primitives against a snapshot of slot occupancy that is several
+cycles old. W is the number of accepted primitives whose words the snapshot may
+not yet show. The status passes three registers on its way to ``prim_ready``
+(``wo_space_ok`` in the tile, its copy in the top and the ready flop). The
+terms of W are listed below.
+
+===================================================================  ======
+Term                                                                 Cycles
+===================================================================  ======
+Link handshake (cycle 0) to the word in its slot (cycle 6)           6
+Slot status to ``prim_ready``                                        3
+The transfer that the ready flop admits                              1
+W                                                                    10
+===================================================================  ======
+
+Since a bin completes at most one word in 11 primitives, W primitives add at
+most R = ceil(W / 11) = 1 word per bin. ``prim_ready`` may be high only while
+the last snapshot shows every bin with at least R free slot entries. A pipeline
+stage added before the slots raises W, and W = 12 would need R = 2, so spare
+latency cycles are spent after the slots. The values are ``WINDOW``,
+``RESERVE`` and ``SLOT_DEPTH`` in ``vsw_pkg``.
+
+6.2 Slot depth
+--------------
+
+The stream offsets of section 7.1 spread line completions, but after the start
+of a pass the completion times of many bins can still fall together. The slot
+depth D is sized for the worst case, in which all 128 lines complete together.
+The drain then takes 256 cycles at two AXI cycles per line, and the last bin
+waits that long for its line to be read. A bin coding at up to one bit per
+primitive produces 8 words in that time. The terms are listed below.
+
+===================================================================  =====
+Term                                                                 Words
+===================================================================  =====
+Words coded in 256 cycles at one bit per primitive                   8
+Reserve R                                                            1
+Spare                                                                1
+D                                                                    10
+===================================================================  =====
+
+A bin can therefore hold every word that it codes while its line waits, so the
+link need not be held while the coding stays below one bit per bin per
+primitive. Denser traffic
+(up to 1.5 bits per bin per primitive) throttles the link through the reserve,
+and no slot overflows.
+
+7 Streams, buffer and memory
+============================
+
+7.1 Stream layout
+-----------------
+
+Each bin's stream starts at word b mod 8 of its first 32-byte line. Stream
+word n of bin b sits at line position p = (n + b mod 8) mod 8 of line
+k = (n + b mod 8) div 8, counted from the bin's first line in the pass. Bins
+whose bits are equal therefore complete their lines in eight different phases,
+and at most 16 of the 128 lines complete together.
+
+7.2 Buffer banks
+----------------
+
+Word n of bin b is written to bank (p[2:1] + b[1:0]) mod 4, row b, half p[0]
+(half 0 is bits 31:0), under the SRAM write mask. Row b of the four banks holds
+the bin's line, and the line is complete when position 7 is written. The drain
+then reads row b from all four banks in one cycle.
+
+A tile presents one request per bank, from the head words of its bins. Only a
+bin's head word may request, so a bin's words reach the buffer in stream order.
+The top grants each bank to at most one tile and each tile at most one bank in
+a cycle, so no bank waits behind another. After sending the word at position 7
+a bin sends nothing until the top reports that line read. A row is therefore
+never written while its drain is pending, and no SRAM sees a write and a read
+of one row in the same cycle.
+
+7.3 Line address
+----------------
+
+The pointer table holds, for each bin, a 32-byte aligned 40-bit base address and
+the 24-bit count c of lines written. A line is written as one burst at address
+base + 32 x c, and c is then incremented in the table. Each line takes one read
+and one write of the single port over two cycles, which matches the line's two
+AXI beats. The table entry is laid out as below.
+
+=======  ===============================
+Bits     Field
+=======  ===============================
+34:0     base[39:5]
+58:35    line count c
+63:59    zero
+=======  ===============================
+
+The stream of bin b in memory starts at byte base + 32 x c + 4 x (b mod 8),
+with c as it stood at START, and runs over consecutive lines. Each word is
+stored little endian, so the first code bit of a word is bit 7 of its byte 3.
+
+7.4 Partial lines
+-----------------
+
+Position p of line k of bin b is written when stream word n = 8k + p - (b mod 8)
+exists in the pass, that is when 0 <= n < N for a stream of N words. The write
+strobes cover exactly these positions, so the first and the last line of a
+stream are partial, and no stale word from an earlier line or pass reaches
+memory. A bin with no words writes nothing.
+
+8 Pass protocol
+===============
+
+A pass runs from a START command to DONE, and the link is closed outside a
+pass. The steps of a pass are listed below.
+
+====  ==========================================================================
+Step  Action
+====  ==========================================================================
+1     Software programs the pointer table and CONFIG while no pass runs.
+2     START latches BIN_SIZE in the core domain, clears DONE, PRIM_COUNT and
+      LINE_COUNT, sets BUSY and opens the link.
+3     Accepted primitives are counted in PRIM_COUNT. Lines are drained and
+      written as they complete.
+4     A ``pass_end`` transfer closes the link (interface specification,
+      section 3.2). It is held in the link port register until W cycles have
+      passed since the last accepted primitive and every tile reports all its
+      slots empty (``wo_empty``).
+5     ``pass_end`` travels down the primitive pipeline, and every bin flushes
+      (section 5.2).
+6     The top waits W cycles for the flush words to reach the slots, then until
+      every tile is empty again and the merge has written the words.
+7     In the final sweep, every bin whose current line holds a position written
+      in the pass is marked for drain, and its line is written under the write
+      strobes of section 7.4.
+8     When every line has been written and every B response has returned, DONE
+      is set, BUSY clears and ``irq`` rises if IRQ_EN is set. The link stays
+      closed until the next START.
+====  ==========================================================================
+
+An error response sets the sticky ERROR bit and does not stop the pass
+(interface specification, section 4.4). A pass whose first transfer is
+``pass_end`` writes nothing and ends with DONE.
+
+9 Pipeline and latency
+======================
+
+A filled word must reach the buffer within 16 cycles of the primitive that
+completes it, when no other request contends. The stages are listed below,
+counted from the link handshake.
+
+=======  ========================================================  ======
+Cycle    Stage                                                     Level
+=======  ========================================================  ======
+0        Link handshake into the top port register                 top
+1        Broadcast register near the spine centre                  top
+2        Tile input register                                       tile
+3 to 5   Edge test (column and row terms, per-bin sums, sign and   tile
+         box)
+6        Encoder update, completed word into the bin's slot        tile
+7        Tile request register, one request per bank               tile
+8        Top request register and bank allocation                  top
+9        Grant register at the tile                                tile
+10       Granted word at the tile output register                  tile
+11       Top merge register                                        top
+12       SRAM write                                                top
+=======  ========================================================  ======
+
+The word latency is 12 cycles, and cycles 13 to 16 are spare. A stage added for
+timing goes after the slots (section 6.1).
+
+10 Clocks, resets and commands
+==============================
+
+10.1 Clocks
+-----------
+
+The block has two synchronous clocks. They are listed below.
+
+=========  ==========  ==========  =================================================
+Clock      Period      Frequency   Relation
+=========  ==========  ==========  =================================================
+clk        909 ps      1.1 GHz     Core, link and AXI4 write master
+cfg_clk    1818 ps     550 MHz     AXI4-Lite, rising edges aligned with every
+                                   second rising edge of clk
+=========  ==========  ==========  =================================================
+
+In the shift mode both clocks run at 10 ns. Setup is closed at SS, 0.63 V,
+100 C with 27 ps of uncertainty, and hold at SS and FF with 8 ps. Every
+crossing between the clocks is a timed path and needs no synchronizer. No
+single-cycle pulse crosses. An event from ``clk`` to ``cfg_clk`` is a sticky
+level that software clears, and a command from ``cfg_clk`` to ``clk`` is a
+toggle, so each acts exactly once.
+
+10.2 Reset pipelines
+--------------------
+
+Both resets are synchronous and active low, each on its own clock, and each is
+pipelined to the logic. The core reset passes r1 <= ``rst_n`` and r2 <= r1 in
+the top, and the tile registers r2 once more. A third top stage r3 <= r2
+matches the tile stage, and the core is out of reset when r1, r2 and r3 are all
+high. The stages act as listed below, with e the ``clk`` edge at which
+``rst_n`` is sampled.
+
+==================================================================  ===========
+Action                                                              After edge
+==================================================================  ===========
+r1 low, core no longer out of reset (``rst_n`` sampled low)         e
+Port valid flops of the link and the write master cleared           e + 1
+Top logic in reset                                                  e + 2
+Tile logic in reset                                                 e + 3
+Core out of reset (``rst_n`` sampled high)                          e + 2
+==================================================================  ===========
+
+The configuration reset passes c1 <= ``cfg_rst_n`` and c2 <= c1 in
+``vsw_cfg``. Its stages act as listed below, with e the ``cfg_clk`` edge at
+which ``cfg_rst_n`` is sampled.
+
+==================================================================  ===========
+Action                                                              After edge
+==================================================================  ===========
+c1 low (``cfg_rst_n`` sampled low)                                  e
+AXI4-Lite ready and valid outputs cleared                           e + 1
+Registers at their reset values                                     e + 2
+c1 and c2 high again (``cfg_rst_n`` sampled high)                   e + 1
+==================================================================  ===========
+
+What is seen at the ports during and after each reset is specified in the
+interface specification, section 7.
+
+10.3 Reset of one domain alone
+------------------------------
+
+Either reset can be asserted alone, in any state. The effect of each is listed
+below.
+
+================================  ==============================  ==========================
+State                             ``rst_n`` alone                 ``cfg_rst_n`` alone
+================================  ==============================  ==========================
+Pass, link and flow control       cleared, link closed            kept, the pass goes on
+Encoders, slot queues, merge      cleared                         kept
+Buffer line state and drain       cleared                         kept
+AXI4 write master                 cleared, open bursts abandoned  kept
+Pointer-table access in flight    cleared                         abandoned at the port
+STATUS, PRIM_COUNT, LINE_COUNT    cleared                         kept
+CONFIG                            kept                            reset values
+Command toggles                   copies load the toggles         toggles cleared, copies
+                                                                  load them
+SRAM contents                     kept                            kept
+================================  ==============================  ==========================
+
+The pass status and error bits live in the core domain, so a configuration
+reset loses none of them, and the pass keeps the bin size latched at its START.
+The fabric's AXI4 port must be reset together with ``rst_n``.
+
+10.4 Commands
+-------------
+
+START, CLEAR_DONE, CLEAR_ERROR and the pointer-table request each cross from
+``cfg_clk`` to ``clk`` as a toggle. The core keeps a copy of each toggle, and a
+command acts once when the toggle differs from its copy. While the core is not
+out of reset, and while the configuration domain is in reset as seen from the
+core and for one ``clk`` cycle after, the copies load the toggle values and no
+command acts. A reset of either domain alone therefore creates no command. DONE
+and ERROR are sticky levels in the core domain, cleared by their commands and
+read directly by ``vsw_cfg``, as are the two counters.
+
+11 Registers
+============
+
+The registers are reached over AXI4-Lite with a 12-bit byte address. They are
+summarized below, and their fields, reset values and responses are specified in
+the interface specification, section 5.
+
+===============  ===========  ====================================================
+Address          Register     Function
+===============  ===========  ====================================================
+0x000            ID           Block identification
+0x004            CONFIG       Bin size and interrupt enable
+0x008            COMMAND      START, CLEAR_DONE and CLEAR_ERROR
+0x00C            STATUS       BUSY, DONE and ERROR
+0x010            PRIM_COUNT   Primitives accepted in the current or last pass
+0x014            LINE_COUNT   Lines acknowledged in the current or last pass
+0x800 + 8b       PTR_BASE(b)  Low part of bin b's base address, between passes
+0x804 + 8b       PTR_CTRL(b)  High part of the base and line count, between passes
+===============  ===========  ====================================================
+
+12 Clock gating and scan
+========================
+
+Clock gates are ASAP7 integrated clock-gating cells behind the wrapper
+``vsw_clock_gate``, at both levels. Their test enable is ``scan_en``, so every
+gate is open during shift. Register groups that load only with a valid are
+gated. Under the power virus nearly every gate is open.
+
+Scan is full scan, with a multiplexer ahead of each flop, and no flop has an
+asynchronous reset. Both clocks shift at 10 ns. The tile has 4 chains. The top
+has 17 chains, and no chain changes clock. They are listed below.
+
+===========  =========  ===========================================================
+Top chain    Clock      Path
+===========  =========  ===========================================================
+i = 0..15    clk        ``scan_in[i]``, chain 2 x (i mod 2) of tile i div 2, chain
+                        2 x (i mod 2) + 1 of the same tile, a share of the top's
+                        own ``clk`` flops, ``scan_out[i]``
+16           cfg_clk    ``scan_in[16]``, the top's ``cfg_clk`` flops,
+                        ``scan_out[16]``
+===========  =========  ===========================================================
+
+The chains are stitched at scan insertion, and their lengths are recorded in
+the runs record.
+
+13 Floorplan
+============
+
+13.1 Tile
+---------
+
+The tile is a 2:1 rectangle at 58% starting utilization, routed on M1 to M6.
+Its first estimate is derived below. It includes the slot queues and full scan,
+and it is replaced by the figures of the first synthesis, which are recorded in
+the runs record.
+
+=====================================================  ========================
+Quantity                                               Estimate
+=====================================================  ========================
+Cells                                                  26,000
+Mean cell area                                         0.14 um²
+Cell area                                              3,640 um²
+Core area at 58%                                       6,276 um²
+Outline at 2:1                                         112 x 56 um
+=====================================================  ========================
+
+The mean cell area reflects the share of flops in the slot queues (an ASAP7 flop
+is 0.29 um² and a two-input gate 0.06 um²).
+
+The tile's ports lie on the long edge that faces the spine, near its middle.
+Its 282 pins take about 54 um of the 112 um edge at one pin on every fourth M5
+track (0.192 um). Above the tile, only M7 is left for the top's wiring.
+
+13.2 Top
+--------
+
+Two rows of four tiles face a horizontal spine 50 um high. The lower row is
+mirrored about the spine, so every tile's pins face it. Plain channels between
+tiles in a row are at most 10 um wide. The 40 x 40 um keep-out for the GPU's
+thermal diode and process monitor sits in the upper row between the first and
+second tiles from the west. It occupies a gap of about 44 um that is not a
+plain channel, so no spine wire passes it. The matching gap in the lower row is
+free for top logic. The outline follows from the tile, as derived below.
+
+=========  ======================================================  =========
+Dimension  Terms (um)                                              Estimate
+=========  ======================================================  =========
+Width      4 tiles x 112 + keep-out gap 44 + 2 channels x 10 +     525 um
+           2 edge margins x 6.5
+Height     2 rows x 56 + spine 50 + 2 edge margins x 6.5           175 um
+Area                                                               91,875 um²
+=========  ======================================================  =========
+
+The spine holds, from west to east, the link port register, the broadcast
+registers, the merge and the drain between the four buffer banks at the
+centre, and the pointer table with the write master near the east edge.
+``vsw_cfg`` sits at the spine centre. The top's own logic is about 1,960 um² of
+cells (estimate), or 3,380 um² at 58%, and the SRAMs take 1,485 um² (four banks
+of 8.36 x 33.6 um and a pointer table of 16.72 x 21.6 um). Together they fill
+about 17% of the spine and the lower-row gap, so the spine's height is set by
+its wiring.
+
+The banks stand upright in the spine, two on each side of the merge and drain
+logic, with their pin edges facing it and a routing channel on the pin side.
+The pointer table's pin edge faces the write master.
+
+13.3 Spine wiring
+-----------------
+
+Over a tile only M7 (vertical) is free for top signals, so all horizontal top
+wiring runs in the spine. Review item DR-11 of the design review showed that a
+keep-out inside the spine would leave 10 um, which hold 364 M4 and M6 tracks,
+while the broadcast and its return to the western tiles alone need over 400
+wires. With the keep-out in the upper row, the full spine is available. Its
+horizontal tracks and the demand at its busiest cut, just east of the centre,
+are estimated below.
+
+=============================================================  ============
+Item                                                           Wires/tracks
+=============================================================  ============
+M4 tracks (48 nm pitch) over 50 um                             1,041
+M6 tracks (64 nm pitch) over 50 um                             781
+Tracks over the spine (M2 is left to the cells)                1,822
+Tracks beside and over a bank (M4 in 16.4 um, M6 over 50 um)   1,122
+Broadcast to the eastern tiles (primitive, valid, bin size)    211
+Buses of four tiles (48 out, 9 in)                             228
+Line from the drain to the write master (data, strobes, bin)   295
+Scan, reset and pass control                                   about 40
+Demand at the cut                                              about 775
+=============================================================  ============
+
+The cut uses about 43% of the spine's tracks, or 69% where it crosses a bank.
+West of the centre the link register's 209 wires take the place of the line bus
+and the demand is lower. The top's global-route overflow is the measured check.
+
+13.4 Top pins
+-------------
+
+Each interface has its own edge. The pin counts and the edge length that they
+take at one pin on every fourth track are listed below.
+
+=====  ================================  ====  ================================
+Edge   Ports                             Pins  Span
+=====  ================================  ====  ================================
+West   clk, rst_n, primitive link        212   41 um of M4, within the spine
+East   AXI4 write master                 221   42 um of M4, within the spine
+North  cfg_clk, cfg_rst_n, AXI4-Lite,    109   21 um of M5, centred on the upper
+       irq                                     row's centre channel
+South  scan_en, scan_in, scan_out        35    7 um of M5
+=====  ================================  ====  ================================
+
+The AXI4-Lite wires run down the upper row's centre channel to ``vsw_cfg``. A
+10 um channel holds 208 M5 and 156 M7 tracks for them.
+
+14 Power grid and IR drop
+=========================
+
+14.1 Grid
+---------
+
+The grid at each level is listed below.
+
+=======  ===========  ============================================================
+Level    Layers       Use
+=======  ===========  ============================================================
+Tile     M1, M2       Standard-cell rails
+Tile     M5, M6       Straps, with the power pins on M6
+Top      M1, M2, M5,  Rails and straps of the spine logic, as in the tile
+         M6
+Top      M7           Straps over the whole die, joined to every tile's M6 straps
+Top      M8, M9       Power mesh
+Top      M9 pads      20 um square bump pads on a 50 um grid
+=======  ===========  ============================================================
+
+The SRAMs' supply pins are on M4, and M5 straps over each macro join them to
+the grid. The bumps form a VDD and VSS checkerboard over the whole top, so the
+bumps of one rail are 50 x sqrt(2), about 71 um, apart. Each bump feeds the top
+only through the M9 straps under its pad. The bump over the keep-out feeds the
+sensor only, and no bump feeds the top there. The keep-out blocks placement and
+every metal layer, so the tiles beside it lose a feed point.
+
+14.2 IR-drop budget
+-------------------
+
+The static drop is limited to 3% per rail at 1.25 times the virus power. The
+drops of the two levels add, so the limit is shared out between them. The tile
+is fed over its M6 straps across its whole area and needs little. The top's
+drop is set by the spread between bumps 71 um apart. Static drop scales with
+current, so the shares are divided by 1.25 for sign-off, which measures at the
+virus power. The split is listed below.
+
+=====  ====================================  ====================================
+Level  Share at 1.25 x virus power           Limit at virus power
+=====  ====================================  ====================================
+Tile   0.5%                                  0.4%
+Top    2.5%                                  2.0%
+Sum    3.0%                                  2.4%
+=====  ====================================  ====================================
+
+The SRAMs have no power model. Each buffer bank is counted at 2.5 mW and the
+pointer table at 1.5 mW, 11.5 mW in all. The activity of both levels comes from
+the virus run. Hot spots are cleared inside the fixed outline by added straps
+and vias and by spreading clock buffers, and setup and hold are closed again
+after each fix. The measured drops are recorded in the runs record.
+
+15 Verification
+===============
+
+15.1 Testbench
+--------------
+
+A bit-exact reference model of this specification produces each run's
+primitives and expected line writes in ``tests/cases/<run>/``. The
+self-checking top-level testbench is written from this specification and the
+interface specification. It compares every line write, its strobes and the
+line counts with the model, and it asserts the 11-primitive bound of section
+5.3, that no slot overflows, that a bin's words reach the buffer in order, and
+that no SRAM row is written and read in one cycle. Each run is selected with
+``+test=<run>``. The runs, at most twelve and under 40 seconds together, are
+listed below.
+
+=============  ==================================================================
+Run            Purpose
+=============  ==================================================================
+workload       Sustained workload of adjacent triangles of mixed sizes, coded at
+               0.80 to 0.95 bits per bin per primitive, about 3000 primitives
+               offered every cycle. It alone prints ``FIGURE prims_per_cycle``
+               and ``FIGURE coded_bits_per_bin`` over its steady window.
+virus          Power workload with every field random every cycle, every bin
+               active in every primitive, hits and short misses (runs of 0 to 2)
+               per bin, coded at 0.90 to 0.98 bits per bin per primitive, about
+               2000 primitives at full rate
+pass_end       Bins holding 0, 1, 7, 8 and 9 words at ``pass_end``, ``pass_end``
+               right after a primitive that completes a word in every bin, a bin
+               whose last hits fill a word exactly followed by 10 misses, a bin
+               with 31 hits then misses, and the next pass's first primitive
+               offered right after the ``pass_end`` transfer
+lockstep       One-bin boxes that bring every bin to the same line position, then
+               primitives covering every bin at about 0.99 bits per bin per
+               primitive, with the accepted rate checked
+dense          1.5 bits per bin per primitive (miss-hit pairs) with an escape at
+               fill 31 and every bin of a tile aimed at one bank
+axi_stress     Random AW and W back-pressure, B responses delayed up to 128
+               cycles, some SLVERR responses, ERROR sticky until CLEAR_ERROR
+core_reset     ``rst_n`` alone in mid-burst and mid-pass with the fabric model
+               reset too, valids low in reset, a primitive and an AXI4-Lite
+               access in the first cycle after reset, an odd number of STARTs
+               before the reset, then a full pass
+cfg_reset      ``cfg_rst_n`` alone in mid-pass, the pass completing exactly with
+               DONE read after, an AXI4-Lite access in the first cycle after the
+               reset, no spurious command
+registers      Every register on both ``cfg_clk`` phases, write strobes,
+               unmapped and read-only addresses, START while busy, pointer-table
+               access during and between passes, ``irq`` with IRQ_EN
+back_to_back   Three passes with different bin sizes, bases reprogrammed and line
+               counts read between passes
+=============  ==================================================================
+
+The workload must give at least 1.0 primitives per cycle and a coded density of
+0.75 to 0.999 bits per bin per primitive. The measured figures are recorded in
+the runs record.
+
+15.2 Own checks
+---------------
+
+The project's own scripts cover the targets that the sign-off tool does not
+measure. They are listed below.
+
+=====================================  =========================================
+Check                                  Target
+=====================================  =========================================
+Word latency                           At most 16 cycles (section 9)
+SLVT share                             At most 32% of cells, at both levels
+Virus toggle rate                      At least 1.5 times the workload's
+                                       average per flop, also reported per unit
+Floorplan                              Tile utilization 58% at the start and
+                                       2:1 outline, channels at most 10 um,
+                                       keep-out, pin sides, macro orientation,
+                                       routing layers
+Scan                                   A flush through every chain in shift
+                                       mode
+Reset                                  A four-state simulation in which no
+                                       control output is unknown after reset
+Flat timing                            Setup and hold across the hierarchy
+=====================================  =========================================
