@@ -169,8 +169,9 @@ module vsw_cfg
 
   assign write_config  = (write_word == CONFIG_WORD);
   assign write_command = (write_word == COMMAND_WORD);
-  assign write_table   = (write_word[9:8] == TABLE_PAGE);
-  assign read_table    = (read_word[9:8] == TABLE_PAGE);
+  // The window holds NUM_BINS entries; the rest of its page is unmapped
+  assign write_table   = (write_word[9:8] == TABLE_PAGE) && (8'(write_word[7:1]) < 8'(NUM_BINS));
+  assign read_table    = (read_word[9:8] == TABLE_PAGE) && (8'(read_word[7:1]) < 8'(NUM_BINS));
 
   assign start_pending = (cfg_start_toggle != core_start_copy);
   assign pass_active   = core_busy || start_pending;

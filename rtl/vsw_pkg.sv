@@ -5,7 +5,7 @@
 package vsw_pkg;
 
   // Size parameter
-  localparam int TILE_BIN_COLS = 4;
+  localparam int TILE_BIN_COLS = 3;
   localparam int TILE_ROWS     = 4;
   localparam int BINS_PER_TILE = TILE_ROWS * TILE_BIN_COLS;
   localparam int NUM_TILES     = 8;
