@@ -1,0 +1,10 @@
+# ============================================================================
+# stages.mk   Block scripts as prerequisites of the flow stages
+# ============================================================================
+
+# Read after the stock Makefile. It rebuilds a stage when its PDN script
+# changes, but not when a step hook or the shared procedures do.
+FLOW_PROCEDURES = flow/lib/flow.tcl
+
+$(RESULTS_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(FLOW_PROCEDURES)
+$(RESULTS_DIR)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL) $(FLOW_PROCEDURES)

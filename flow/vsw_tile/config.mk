@@ -1,0 +1,63 @@
+# ============================================================================
+# config.mk   Flow settings of the hardened tile
+# ============================================================================
+
+export DESIGN_NAME = vsw_tile
+export PLATFORM    = asap7
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES = $(addprefix rtl/, \
+                         vsw_pkg.sv \
+                         vsw_clock_gate.sv \
+                         vsw_tile.sv \
+                         vsw_tile_in.sv \
+                         vsw_edge.sv \
+                         vsw_edge_terms.sv \
+                         vsw_enc.sv \
+                         vsw_oq.sv \
+                         vsw_slot_queue.sv \
+                         vsw_bank_arbiter.sv)
+export SDC_FILE      = constraints/vsw_tile_func.sdc
+
+# The stock Verilog reader takes no package import in a module header
+export SYNTH_HDL_FRONTEND = slang
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# LVT comes first, so flops, ties and clock buffers are LVT
+export ASAP7_USE_VT   = LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Adders go through ABC instead of onto the slow FAx1 and HAxp5 cells of the
+# stock adder map, and the generic ABC pass ahead of mapping is skipped. The
+# flops map from the LVT library alone.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export DFF_LIB_FILE   = $(firstword $(WC_NLDM_DFF_LIB_FILE))
+
+# ----------------------------------------------------------------------------
+# Floorplan and power grid
+# ----------------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
+export PDN_TCL           = $(DESIGN_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = M6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/io.tcl
+export PLACE_PINS_ARGS      = -min_distance 3 -min_distance_in_tracks

@@ -1,0 +1,83 @@
+# ============================================================================
+# pdn.tcl   Top power grid: rails, M7 straps, bump mesh, macros
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Bump grid
+# ----------------------------------------------------------------------------
+
+# Bumps stand on a 50 um checkerboard whose point at the keep-out centre
+# carries the sensor's bump. Under every bump, M8 and M9 each hold two
+# straps of either net: VDD 2.5 um before a multiple of 10 um from the bump
+# and VSS 2.5 um after it. The 20 um pad of any bump therefore covers two
+# straps of its own net on each layer.
+set block   [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+foreach blockage [$block getBlockages] {
+  set keepout [$blockage getBBox]
+}
+set bump_x [expr {([$keepout xMin] + [$keepout xMax]) / 2.0 / $microns}]
+set bump_y [expr {([$keepout yMin] + [$keepout yMax]) / 2.0 / $microns}]
+
+set core   [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($microns)}]
+set core_y [expr {[$core yMin] / double($microns)}]
+
+set mesh_pitch   10.0
+set mesh_width    1.6
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+set mesh_x_offset [expr {fmod($bump_x - $mesh_pitch / 4 - $core_x + 10 * $mesh_pitch, $mesh_pitch)}]
+set mesh_y_offset [expr {fmod($bump_y - $mesh_pitch / 4 - $core_y + 10 * $mesh_pitch, $mesh_pitch)}]
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# Spine rows take their rails from M7 straps through via stacks. The M7
+# straps run over the whole die and also feed the tiles, whose supply pins
+# are M6 straps. Their 5.4 um pitch puts straps of both nets over every
+# SRAM. M8 and M9 form the bump mesh, which the keep-out's obstructions cut.
+# Stripe offsets count to the centre of the first VDD strap.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0 \
+  -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $mesh_y_offset -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $mesh_x_offset -starts_with POWER -extend_to_boundary
+
+# Stock via arrays break the cut spacing above M6, so the cut pitch is set
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Tiles
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name tile -voltage_domains CORE -macro -cells vsw_tile
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+
+# Supply pins are M4 bars across each macro. M5 and M6 straps over the macro
+# carry them up to the M7 straps, clear of the pin edge.
+define_pdn_grid -name sram -voltage_domains CORE -macro \
+  -cells {fakeregfile_128x64 fakeram7_128x64} -halo {2 2 2 2}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078

@@ -1,0 +1,264 @@
+# ============================================================================
+# check_floorplan.py   Floorplan, pin-side and layer targets of a level
+# ============================================================================
+#
+# Run inside OpenROAD:  openroad -python -exit scripts/check_floorplan.py
+# with FLOORPLAN_LEVEL (vsw_tile or vsw_top), FLOORPLAN_ODB (the placed design),
+# FLOORPLAN_START_ODB (the floorplan before placement, for the starting
+# utilization) and FLOORPLAN_CONFIG (the block's config.mk) in the environment.
+# Exit status 1 on any miss.
+
+import os
+import re
+import sys
+
+import odb
+
+# ----------------------------------------------------------------------------
+# Targets of the specification (plan, sections 7 and 8)
+# ----------------------------------------------------------------------------
+
+TILE_ASPECT = 2.0
+TILE_ASPECT_TOLERANCE = 0.02
+TILE_UTILIZATION_PCT = 58.0
+TILE_UTILIZATION_TOLERANCE_PCT = 1.0
+TILE_TOP_LAYER = "M6"
+
+TOP_TOP_LAYER = "M7"
+TOP_CHANNEL_MAX_UM = 10.0
+KEEPOUT_SIZE_UM = 40.0
+TILE_COUNT = 8
+
+# Pin sides of the top, by port name prefix
+TOP_PIN_SIDES = [
+    ("prim_", "west"),
+    ("clk", "west"),
+    ("rst_n", "west"),
+    ("m_axi_", "east"),
+    ("s_axil_", "north"),
+    ("cfg_clk", "north"),
+    ("cfg_rst_n", "north"),
+    ("irq", "north"),
+    ("scan_", "south"),
+]
+
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+misses = []
+passes = []
+
+
+def judge(ok, text):
+    if ok:
+        passes.append(text)
+    else:
+        misses.append(text)
+
+
+def config_value(path, name):
+    pattern = re.compile(r"^\s*export\s+" + name + r"\s*[:?]?=\s*(\S+)")
+    with open(path) as handle:
+        for line in handle:
+            found = pattern.match(line)
+            if found:
+                return found.group(1)
+    return None
+
+
+def pin_side(bterm, die):
+    sides = set()
+    for pin in bterm.getBPins():
+        for box in pin.getBoxes():
+            if box.xMin() <= die.xMin():
+                sides.add("west")
+            elif box.xMax() >= die.xMax():
+                sides.add("east")
+            elif box.yMin() <= die.yMin():
+                sides.add("south")
+            elif box.yMax() >= die.yMax():
+                sides.add("north")
+            else:
+                sides.add("inside")
+    return sides
+
+
+def pin_layers(bterm):
+    layers = set()
+    for pin in bterm.getBPins():
+        for box in pin.getBoxes():
+            layer = box.getTechLayer()
+            if layer is not None:
+                layers.add(layer.getName())
+    return layers
+
+
+def signal_bterms(block):
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        yield bterm
+
+
+def layer_above(layer, limit):
+    return LAYER_ORDER.index(layer) > LAYER_ORDER.index(limit)
+
+
+# ----------------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------------
+
+def check_tile(block, config, start_block):
+    microns = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    width = die.dx() / microns
+    height = die.dy() / microns
+    aspect = width / height
+    judge(abs(aspect - TILE_ASPECT) <= TILE_ASPECT * TILE_ASPECT_TOLERANCE,
+          f"tile aspect ratio {aspect:.3f} (die {width:.2f} x {height:.2f} um), target {TILE_ASPECT}")
+
+    cell_area = 0.0
+    core = start_block.getCoreArea()
+    for inst in start_block.getInsts():
+        master = inst.getMaster()
+        if master.getType() in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER", "ENDCAP_PRE", "ENDCAP_POST"):
+            continue
+        if master.isPad() or master.isCover():
+            continue
+        cell_area += master.getWidth() * master.getHeight()
+    core_area = core.dx() * core.dy()
+    utilization = 100.0 * cell_area / core_area
+    judge(abs(utilization - TILE_UTILIZATION_PCT) <= TILE_UTILIZATION_TOLERANCE_PCT,
+          f"tile starting utilization {utilization:.1f}% of the core, target {TILE_UTILIZATION_PCT}%")
+
+    top_layer = config_value(config, "MAX_ROUTING_LAYER")
+    judge(top_layer == TILE_TOP_LAYER, f"tile MAX_ROUTING_LAYER {top_layer}, target {TILE_TOP_LAYER}")
+
+    middle_low = die.xMin() + 0.2 * die.dx()
+    middle_high = die.xMax() - 0.2 * die.dx()
+    for bterm in signal_bterms(block):
+        sides = pin_side(bterm, die)
+        judge(sides == {"south"}, f"tile pin {bterm.getName()} on {sorted(sides)}, target south")
+        for pin in bterm.getBPins():
+            box = pin.getBBox()
+            judge(middle_low <= box.xMin() and box.xMax() <= middle_high,
+                  f"tile pin {bterm.getName()} within the middle 60% of the south edge")
+        for layer in pin_layers(bterm):
+            judge(not layer_above(layer, TILE_TOP_LAYER), f"tile pin {bterm.getName()} on {layer}")
+
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+def check_top(block, config):
+    microns = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+
+    tiles = [inst for inst in block.getInsts() if inst.getMaster().getName() == "vsw_tile"]
+    judge(len(tiles) == TILE_COUNT, f"top holds {len(tiles)} tiles, target {TILE_COUNT}")
+    middle = (die.yMin() + die.yMax()) / 2
+    upper = sorted((t for t in tiles if t.getBBox().yMin() >= middle), key=lambda t: t.getBBox().xMin())
+    lower = sorted((t for t in tiles if t.getBBox().yMax() <= middle), key=lambda t: t.getBBox().xMin())
+    judge(len(upper) == 4 and len(lower) == 4,
+          f"tiles in rows: {len(upper)} above and {len(lower)} below the spine, target 4 and 4")
+    for tile in upper:
+        judge(tile.getOrient() == "R0", f"upper tile {tile.getName()} orientation {tile.getOrient()}, target R0")
+    for tile in lower:
+        judge(tile.getOrient() == "MX", f"lower tile {tile.getName()} orientation {tile.getOrient()}, target MX")
+
+    keepouts = [b for b in block.getBlockages() if not b.isSoft()]
+    keepout_boxes = []
+    for blockage in keepouts:
+        box = blockage.getBBox()
+        if abs(box.dx() / microns - KEEPOUT_SIZE_UM) < 0.5 and abs(box.dy() / microns - KEEPOUT_SIZE_UM) < 0.5:
+            keepout_boxes.append(box)
+    judge(len(keepout_boxes) == 1, f"{len(keepout_boxes)} placement keep-out of {KEEPOUT_SIZE_UM} um square, target 1")
+    routing_layers = set()
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        if keepout_boxes and box.xMin() <= keepout_boxes[0].xMin() and box.xMax() >= keepout_boxes[0].xMax() \
+                and box.yMin() <= keepout_boxes[0].yMin() and box.yMax() >= keepout_boxes[0].yMax():
+            routing_layers.add(box.getTechLayer().getName())
+    missing = [layer for layer in LAYER_ORDER[:9] if layer not in routing_layers]
+    judge(not missing, f"keep-out blocks every metal layer (missing: {missing})")
+    if keepout_boxes and len(upper) == 4:
+        box = keepout_boxes[0]
+        judge(box.yMin() >= middle and upper[0].getBBox().xMax() <= box.xMin()
+              and box.xMax() <= upper[1].getBBox().xMin(),
+              "keep-out lies in the upper row between the first and second tiles from the west")
+
+    for row_name, row in (("upper", upper), ("lower", lower)):
+        for left, right in zip(row, row[1:]):
+            gap = (right.getBBox().xMin() - left.getBBox().xMax()) / microns
+            holds_keepout = any(left.getBBox().xMax() <= b.xMin() and b.xMax() <= right.getBBox().xMin()
+                                for b in keepout_boxes)
+            if holds_keepout:
+                continue
+            judge(gap <= TOP_CHANNEL_MAX_UM + 1e-6,
+                  f"{row_name} channel {left.getName()} to {right.getName()} is {gap:.2f} um, limit {TOP_CHANNEL_MAX_UM}")
+
+    top_layer = config_value(config, "MAX_ROUTING_LAYER")
+    judge(top_layer == TOP_TOP_LAYER, f"top MAX_ROUTING_LAYER {top_layer}, target {TOP_TOP_LAYER}")
+
+    for bterm in signal_bterms(block):
+        name = bterm.getName()
+        wanted = None
+        for prefix, side in TOP_PIN_SIDES:
+            if name.startswith(prefix):
+                wanted = side
+                break
+        judge(wanted is not None, f"top pin {name} has a side in the specification")
+        if wanted is None:
+            continue
+        sides = pin_side(bterm, die)
+        judge(sides == {wanted}, f"top pin {name} on {sorted(sides)}, target {wanted}")
+
+    spine_centre = (die.xMin() + die.xMax()) / 2
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.getName().startswith("fake"):
+            continue
+        box = inst.getBBox()
+        judge(box.yMin() > max(t.getBBox().yMax() for t in lower) and box.yMax() < min(t.getBBox().yMin() for t in upper),
+              f"SRAM {inst.getName()} lies in the spine")
+        pins_west = inst.getOrient() in ("R0", "MX")
+        facing_centre = (box.xMin() > spine_centre) == pins_west
+        judge(facing_centre or abs((box.xMin() + box.xMax()) / 2 - spine_centre) < 1,
+              f"SRAM {inst.getName()} ({inst.getOrient()}) has its pins toward the spine centre")
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+level = os.environ.get("FLOORPLAN_LEVEL")
+odb_path = os.environ.get("FLOORPLAN_ODB")
+start_path = os.environ.get("FLOORPLAN_START_ODB", odb_path)
+config_path = os.environ.get("FLOORPLAN_CONFIG")
+if level not in ("vsw_tile", "vsw_top") or not odb_path or not config_path:
+    print("FLOORPLAN FAIL: set FLOORPLAN_LEVEL, FLOORPLAN_ODB and FLOORPLAN_CONFIG")
+    sys.exit(1)
+for path in (odb_path, start_path, config_path):
+    if not os.path.isfile(path):
+        print(f"FLOORPLAN FAIL: missing {path}")
+        sys.exit(1)
+
+
+def load(path):
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    return database.getChip().getBlock()
+
+
+chip_block = load(odb_path)
+if level == "vsw_tile":
+    check_tile(chip_block, config_path, load(start_path))
+else:
+    check_top(chip_block, config_path)
+
+for text in misses:
+    print(f"miss: {text}")
+print(f"{level}: {len(passes)} floorplan items met, {len(misses)} missed")
+print("FLOORPLAN PASS" if not misses and passes else "FLOORPLAN FAIL")
+sys.exit(0 if not misses and passes else 1)
