@@ -11,6 +11,10 @@ and reported only faults that it could show. Each finding is listed below with
 its failing case, its severity, the fix that the specification now carries and
 the run or flow result that covers it. Run names are those of the testbench.
 
+The cases were worked at the planned 16 bins per tile (128 bins). The first
+tile synthesis set the tile to 12 bins (96 bins), within the range that DR-10
+allows, and the Fix column gives the figures at that size where they differ.
+
 +--------+--------------------------------------+-----------+--------------------------------+------------------------+
 | Item   | Failing case                         | Severity  | Fix                            | Covered by             |
 +========+======================================+===========+================================+========================+
@@ -26,9 +30,9 @@ the run or flow result that covers it. Run names are those of the testbench.
 |        | words wrote nothing, and the pass    |           | positions written in the pass. |                        |
 |        | still reported done.                 |           |                                |                        |
 +--------+--------------------------------------+-----------+--------------------------------+------------------------+
-| DR-3   | With one word of storage per bin, 16 | serious   | Per-bin slot queues of D words | dense, with the        |
-|        | words bound for one bank take 15     |           | (now 10), whose free entries   | slot-overflow          |
-|        | cycles to leave, while the escape    |           | the flow control counts.       | assertion              |
+| DR-3   | With one word of storage per bin, 16 | serious   | Per-bin slot queues of D = 10  | dense, with the        |
+|        | words bound for one bank take 15     |           | words, whose free entries the  | slot-overflow          |
+|        | cycles to leave, while the escape    |           | flow control counts.           | assertion              |
 |        | pattern completes a bin's next word  |           |                                |                        |
 |        | 11 primitives later and the encoder  |           |                                |                        |
 |        | cannot stall.                        |           |                                |                        |
@@ -69,11 +73,15 @@ the run or flow result that covers it. Run names are those of the testbench.
 |        | completion during that reset was     |           | and error bits live there.     |                        |
 |        | lost.                                |           |                                |                        |
 +--------+--------------------------------------+-----------+--------------------------------+------------------------+
-| DR-10  | At 20 or 24 bins per tile the pass   | minor     | Only 12 and 16 bins per tile   | sizing record in runs/ |
-|        | has 160 or 192 bins, which need 5 or |           | are used, and a tile far from  |                        |
-|        | 6 words per cycle at 0.999 bits per  |           | its cell estimate corrects the |                        |
-|        | bin against the 4 that the buffer    |           | planned size instead.          |                        |
-|        | and the AXI port carry.              |           |                                |                        |
+| DR-10  | At 20 or 24 bins per tile the pass   | minor     | Only 12 and 16 bins per tile   | tile sizing run in the |
+|        | has 160 or 192 bins, which need 5 or |           | are used, and a tile far from  | runs record, and       |
+|        | 6 words per cycle at 0.999 bits per  |           | its cell estimate corrects the | lockstep (0.964        |
+|        | bin against the 4 that the buffer    |           | planned size instead. The      | primitives per cycle   |
+|        | and the AXI port carry.              |           | first synthesis gave 44,211    | at 16 bins, passing at |
+|        |                                      |           | cells at 16 bins and 33,220 at | 12)                    |
+|        |                                      |           | 12, so the tile has 12 bins    |                        |
+|        |                                      |           | and a planned size of 33,220   |                        |
+|        |                                      |           | cells.                         |                        |
 +--------+--------------------------------------+-----------+--------------------------------+------------------------+
 | DR-11  | A 40 um keep-out inside the 50 um    | serious   | The keep-out sits in the upper | floorplan check in CI  |
 |        | spine leaves 10 um, or 364 M4 and M6 |           | tile row between the first and | and the top's          |
@@ -85,8 +93,8 @@ the run or flow result that covers it. Run names are those of the testbench.
 |        | every bin completes its lines in one |           | position b mod 8, with partial |                        |
 |        | 32-cycle window, the drain needs 256 |           | first and last lines under     |                        |
 |        | cycles for them, and the waiting     |           | WSTRB, so at most 16 lines     |                        |
-|        | bins stall the link. The virus is    |           | complete together.             |                        |
-|        | the same case at one bit per bin.    |           |                                |                        |
+|        | bins stall the link. The virus is    |           | complete together, or 12 of    |                        |
+|        | the same case at one bit per bin.    |           | the 96 at 12 bins per tile.    |                        |
 +--------+--------------------------------------+-----------+--------------------------------+------------------------+
 | DR-13  | With each rail's bumps about 71 um   | moderate  | The 3% is split as 0.5% for    | IR-drop sign-off at    |
 |        | apart, the top's estimated drop at   |           | the tile and 2.5% for the top  | both levels            |
@@ -97,11 +105,14 @@ the run or flow result that covers it. Run names are those of the testbench.
 +--------+--------------------------------------+-----------+--------------------------------+------------------------+
 
 Points that the review raised without a failing case are settled in the
-specification. The write master allows 64 outstanding bursts, request and grant
-are pipelined over two cycles, ``negate`` acts before the corner is chosen, the
+specification. The write master allows 64 open bursts, request and grant are
+pipelined over two cycles, ``negate`` acts before the corner is chosen, the
 bin-size range and the 32-bit sum width are derived, the sustained workload
-uses adjacent triangles, and the tile's area is derived from its synthesis with
-slots and scan included.
+uses adjacent triangles, and the tile's area is taken from its synthesis with
+the slot queues included. The 64 bursts keep full rate up to a round trip of
+126 cycles, two short of the 128 cycles that the architecture plan named, and
+that miss is kept (specification, section 7.5). The scan flops are added at
+scan insertion.
 
 2 Review of the specification
 =============================
@@ -132,8 +143,11 @@ this second review found are listed below.
 | R2-4   | Line completions of many bins fell   | serious   | D = 10, which holds the 8      | lockstep               |
 |        | together some time after the start,  |           | words that a bin codes while   |                        |
 |        | and with short slot queues the       |           | all 128 lines drain, plus the  |                        |
-|        | waiting bins held the link near 0.67 |           | reserve and a spare.           |                        |
-|        | primitives per cycle.                |           |                                |                        |
+|        | waiting bins held the link near 0.67 |           | reserve and a spare. At 96     |                        |
+|        | primitives per cycle.                |           | bins the drain takes 192       |                        |
+|        |                                      |           | cycles and a bin codes 6       |                        |
+|        |                                      |           | words, which leaves 3 entries  |                        |
+|        |                                      |           | spare.                         |                        |
 +--------+--------------------------------------+-----------+--------------------------------+------------------------+
 | R2-5   | A virus that hits every bin in every | moderate  | The virus draws random hits    | virus and the          |
 |        | primitive codes a single 1 each      |           | with short misses (runs of 0   | toggle-rate script per |

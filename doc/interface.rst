@@ -44,12 +44,21 @@ scan_* in functional mode    clk       50% (454.5 ps)    427.5 ps     4 fF
 ===========================  ========  ================  ===========  ====
 
 Every input and output of the primitive link and of the AXI4 write master is
-registered at the port, with two exceptions that pass through a few gates. The
-link's ``prim_valid`` and ``prim_data[207]`` reach the ready flop and the load
-enable of the port register, and ``m_axi_awready`` and ``m_axi_wready`` reach
-the hold decision of the AW and W output registers. A presented AXI transfer
-may not change, and a registered ready would halve the rate. The AXI4-Lite
-inputs are captured in port flops, and its outputs and ``irq`` are flops.
+registered at the port, with the exceptions below, which pass through a few
+gates first.
+
+- ``prim_valid`` and ``prim_data[207]`` reach the ready flop and the valid flop
+  of the link's port register.
+- ``m_axi_awready`` and ``m_axi_wready`` reach the load decisions of the AW and
+  W output registers and of the address queue and line buffer behind them. A
+  presented AXI transfer may not change, and a registered ready would halve the
+  rate.
+- ``m_axi_bvalid`` is gated with ``m_axi_bready`` ahead of its port flop.
+
+The AXI4-Lite inputs are captured in port flops, except ``s_axil_bready`` and
+``s_axil_rready``, which drop the response valid directly so that a response is
+never shown for a cycle after its handshake. The AXI4-Lite outputs and ``irq``
+are flops.
 
 2 Core clock and reset
 ======================
@@ -147,7 +156,8 @@ low.
 The strobes are high for exactly the positions written in the pass
 (specification, section 7.4). The first and the last line of a stream are
 therefore partial, and a beat can have every strobe low. It is still sent.
-Bytes whose strobe is low carry no defined data.
+Bytes whose strobe is low carry undefined data, which is whatever the buffer
+row last held.
 
 4.3 Ordering and outstanding bursts
 -----------------------------------
@@ -155,13 +165,16 @@ Bytes whose strobe is low carry no defined data.
 The AW and W channels run independently, and the W beats follow the order of
 the lines' AW transfers. The beats of a line can be presented before its AW
 transfer, and the write data runs at most three lines ahead of the accepted
-addresses. Every presented transfer is held until its handshake. At most 64 AW
-transfers are without their B response at any time. At full rate a line takes
-two cycles, so 64 bursts cover a B round trip of 128 cycles.
+addresses. Every presented transfer is held until its handshake.
+
+At most 64 bursts are open at any time, counted as the specification, section
+7.5, states. Full rate holds for a round trip of up to 126 cycles from the AW
+handshake to the B handshake, with ``m_axi_awready`` high. That is two cycles
+short of the 128 cycles that the architecture plan asked for. With a round trip
+of T cycles above 126, the master sends 128 beats every T + 2 cycles.
 
 Lines of one bin are written in address order. Lines of different bins are
-written in the order in which they complete and are drained, and that order is
-free.
+written in the order in which they are drained, and that order is free.
 
 4.4 Responses
 -------------
@@ -218,7 +231,14 @@ high, so the address and the data are accepted in the same cycle. The response
 follows once the write has taken effect. For a read it raises
 ``s_axil_arready`` for one cycle, then presents ``s_axil_rvalid`` with the data
 until ``s_axil_rready``. The latency is not fixed. A pointer-table access also
-waits for the core's read-modify-write of the entry.
+waits for the core's access to the entry, a read-modify-write for a write.
+
+Only one pointer-table access is in flight at a time. A table read is not
+accepted while a table write holds the window, and a table write is not
+accepted while a table read holds it. When a table write and a table read
+become ready in the same cycle, the write is accepted first and the read waits
+until the core has finished the write's table access. Other accesses are not
+held back.
 
 The address is decoded on bits 11:2, and bits 1:0 are ignored. Write strobes
 are honoured byte by byte. A read accepted after a write's response sees the
@@ -245,9 +265,9 @@ Address       Register     Access       Reset         Function
 0x804 + 8b    PTR_CTRL(b)  RW, idle     none          Base high part, line count
 ============  ===========  ===========  ============  ============================
 
-The pointer-table registers exist for b from 0 to ``NUM_BINS`` - 1, which is
-0x800 to 0xBFC at 128 bins. Every field is described below. Reserved bits read
-0 and ignore writes.
+The pointer-table registers exist for b from 0 to 95 (``NUM_BINS`` - 1), at
+0x800 to 0xAFC. Addresses 0xB00 to 0xBFF of the table's page are unmapped.
+Every field is described below. Reserved bits read 0 and ignore writes.
 
 ==========  ======  ===========  =====  ============================================
 Register    Bits    Field        Reset  Function
@@ -256,11 +276,13 @@ CONFIG      1:0     BIN_SIZE     1      Bin shift s = 3 + BIN_SIZE (8, 16, 32 or
                                         pixels), latched by START
 CONFIG      8       IRQ_EN       0      ``irq`` follows DONE
 COMMAND     0       START        0      Write 1 to start a pass. It clears DONE,
-                                        PRIM_COUNT and LINE_COUNT.
+                                        PRIM_COUNT and LINE_COUNT and leaves
+                                        ERROR.
 COMMAND     1       CLEAR_DONE   0      Write 1 to clear DONE
 COMMAND     2       CLEAR_ERROR  0      Write 1 to clear ERROR
-STATUS      0       BUSY         0      From an accepted START until the pass is
-                                        done
+STATUS      0       BUSY         0      A pass is running or a START is pending
+                                        (accepted but not yet taken up by the
+                                        core)
 STATUS      1       DONE         0      Set when a pass completes, until CLEAR_DONE
                                         or START
 STATUS      2       ERROR        0      Set by an AXI4 error response, until
@@ -292,17 +314,21 @@ whose strobes are all low, which changes nothing.
 | Access                 | Condition                        | Effect                   |
 +========================+==================================+==========================+
 | Read or write          | Address outside the map (0x018   | None, read data 0        |
-|                        | to 0x7FC, and 0xC00 to 0xFFC at  |                          |
-|                        | 128 bins)                        |                          |
+|                        | to 0x7FC, and 0xB00 to 0xFFC)    |                          |
 +------------------------+----------------------------------+--------------------------+
 | Write                  | ID, STATUS, PRIM_COUNT or        | None                     |
 |                        | LINE_COUNT                       |                          |
 +------------------------+----------------------------------+--------------------------+
-| Write of COMMAND with  | A pass is running or a START is  | None, the other command  |
-| START set              | pending                          | bits included            |
+| Write of COMMAND with  | BUSY is set                      | None, the other command  |
+| START set and          |                                  | bits included            |
+| ``s_axil_wstrb[0]``    |                                  |                          |
 +------------------------+----------------------------------+--------------------------+
-| Read or write of       | A pass is running or a START is  | None, read data 0        |
-| PTR_BASE or PTR_CTRL   | pending                          |                          |
+| Read or write of       | BUSY is set                      | None, read data 0        |
+| PTR_BASE or PTR_CTRL   |                                  |                          |
++------------------------+----------------------------------+--------------------------+
+| Read or write of       | The core is in reset, or enters  | Read data 0. A write may |
+| PTR_BASE or PTR_CTRL   | reset while the access is in     | or may not have changed  |
+|                        | flight                           | the entry.               |
 +------------------------+----------------------------------+--------------------------+
 
 6 Interrupt
@@ -327,17 +353,19 @@ high again.
 +----------------------------------------------------------------+--------------------------+
 | Behaviour                                                      | From                     |
 +================================================================+==========================+
+| Last transfer on the link and on the AXI4 channels, lost with  | at e + 1, at the latest  |
+| the pass                                                       |                          |
++----------------------------------------------------------------+--------------------------+
 | ``prim_ready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and        | after e + 1              |
 | ``m_axi_bready`` low, open bursts abandoned                    |                          |
 +----------------------------------------------------------------+--------------------------+
-| AXI4-Lite accepts no new access until the core is out of reset | after the second         |
-|                                                                | ``cfg_clk`` edge         |
-|                                                                | following e              |
+| Last AXI4-Lite access accepted before the core is out of reset | at the first ``cfg_clk`` |
+|                                                                | edge after e, at the     |
+|                                                                | latest                   |
 +----------------------------------------------------------------+--------------------------+
 | Core out of reset                                              | after e' + 2             |
 +----------------------------------------------------------------+--------------------------+
-| ``m_axi_bready`` high                                          | after e' + 3 at the      |
-|                                                                | latest                   |
+| ``m_axi_bready`` high                                          | after e' + 3             |
 +----------------------------------------------------------------+--------------------------+
 | AXI4-Lite accepts accesses again                               | at the second            |
 |                                                                | ``cfg_clk`` edge after   |
@@ -346,11 +374,13 @@ high again.
 | ``prim_ready`` high                                            | only after a START       |
 +----------------------------------------------------------------+--------------------------+
 
-An AXI4-Lite access accepted at the first or second ``cfg_clk`` edge after e
-completes with a response, but its effect on the core is not defined. An access
-offered later is held by the master and accepted after the reset. The core
-reset clears STATUS, PRIM_COUNT and LINE_COUNT, and it leaves CONFIG, the
-pointer table and the configuration domain as they were.
+Every AXI4-Lite access accepted before the core is out of reset completes with
+a response. A register access acts on the configuration domain as usual, but a
+command that reaches the core at or after e is discarded, and a pointer-table
+access that has not finished by e ends as section 5.4 states. An access offered
+later is held by the master and accepted after the reset. The core reset clears
+STATUS, PRIM_COUNT and LINE_COUNT, and it leaves CONFIG, the pointer table and
+the configuration domain as they were.
 
 7.2 Configuration reset
 -----------------------
@@ -363,14 +393,13 @@ again.
 +----------------------------------------------------------------+--------------------------+
 | Behaviour                                                      | From                     |
 +================================================================+==========================+
+| Last access accepted, then abandoned                           | at e + 1, at the latest  |
++----------------------------------------------------------------+--------------------------+
 | ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,     | after e + 1              |
 | ``s_axil_bvalid`` and ``s_axil_rvalid`` low, accesses in       |                          |
 | flight abandoned without a response                            |                          |
 +----------------------------------------------------------------+--------------------------+
-| CONFIG at its reset value                                      | after e + 2              |
-+----------------------------------------------------------------+--------------------------+
-| ``irq`` low                                                    | after e + 3 at the       |
-|                                                                | latest                   |
+| CONFIG and ``irq`` at their reset values                       | after e + 2              |
 +----------------------------------------------------------------+--------------------------+
 | First access accepted, if the core is out of reset             | at e' + 3 at the         |
 |                                                                | earliest                 |
@@ -378,7 +407,8 @@ again.
 
 A configuration reset does not touch the primitive link or the write master. A
 running pass goes on with its latched bin size, and STATUS and the counters
-keep their values, so DONE can be read after the reset.
+keep their values, so DONE can be read after the reset. A pointer-table write
+that the reset abandons may or may not have changed the entry.
 
 7.3 Known outputs
 -----------------
@@ -418,28 +448,33 @@ below with their outcome.
 | Case                       | Outcome                                              |
 +============================+======================================================+
 | Two tiles on one bank      | The merge grants the bank to one tile in a cycle,    |
-|                            | and each tile gets at most one bank in a cycle. The  |
-|                            | others keep requesting. The order between tiles, and |
-|                            | between bins of one tile, is free, and every bin's   |
-|                            | words reach the buffer in stream order.              |
+|                            | and each tile gets at most one bank in a cycle. A    |
+|                            | request that is not granted is made again, each bin  |
+|                            | requesting at most once every four cycles. The order |
+|                            | between tiles, and between bins of one tile, is      |
+|                            | free, and every bin's words reach the buffer in      |
+|                            | stream order.                                        |
 +----------------------------+------------------------------------------------------+
 | A bin's word against its   | They never meet. After position 7 a bin sends        |
 | line's drain               | nothing until its line has been read, so a row is    |
 |                            | never written while its drain is pending.            |
 +----------------------------+------------------------------------------------------+
-| A line completing while    | The drain queues completed lines, and the write      |
-| others wait for AXI        | master sends them in that order. Each bin has at     |
-|                            | most one line waiting, and its next words wait in    |
-|                            | its slot queue. The link is held only if a slot      |
-|                            | queue fills. The order between bins is free.         |
+| A line completing while    | The drain takes pending lines in rotating bin order, |
+| others wait for AXI        | and the write master sends them in the order in      |
+|                            | which they are drained. Each bin has at most one     |
+|                            | line waiting, and its next words wait in its slot    |
+|                            | queue. The link is held only if a slot queue fills.  |
+|                            | The order between bins is free.                      |
 +----------------------------+------------------------------------------------------+
 | Pointer-table access       | SLVERR, no change and read data 0. The pass is not   |
 | during a pass              | disturbed.                                           |
 +----------------------------+------------------------------------------------------+
-| Pointer-table read in the  | Either the read is served first, with OKAY and the   |
-| cycle of a START           | entry, or it gets SLVERR and 0. The order is free. A |
-|                            | pointer-table write cannot meet a START, because the |
-|                            | port holds one write at a time.                      |
+| Pointer-table read in the  | A read whose request reaches the core before the     |
+| cycle of a START           | START is served with OKAY and the entry. One that    |
+|                            | reaches it in the same cycle or later gets SLVERR    |
+|                            | and 0. Which comes first is free. A pointer-table    |
+|                            | write cannot meet a START, because the port holds    |
+|                            | one write at a time.                                 |
 +----------------------------+------------------------------------------------------+
 | START while busy           | SLVERR and no effect. The running pass goes on.      |
 +----------------------------+------------------------------------------------------+
@@ -449,7 +484,8 @@ below with their outcome.
 | AXI4-Lite write and read   | Served independently. A read of a register that the  |
 | in the same cycle          | write changes returns the old or the new value, and  |
 |                            | the order is free. Two pointer-table accesses are    |
-|                            | served one at a time, in either order.               |
+|                            | served one at a time, the write first when both      |
+|                            | become ready in the same cycle (section 5.2).        |
 +----------------------------+------------------------------------------------------+
 | Core reset in mid-burst    | Open bursts are abandoned, and the fabric's port,    |
 |                            | reset with ``rst_n``, drops the partial burst. The   |
@@ -461,8 +497,8 @@ below with their outcome.
 | Commands around a core     | A command that the core has not taken up when it     |
 | reset                      | enters reset is discarded, and no command acts after |
 |                            | the reset, whatever was written before. A            |
-|                            | pointer-table access in flight completes, but its    |
-|                            | effect is not defined.                               |
+|                            | pointer-table access in flight ends with SLVERR      |
+|                            | (section 5.4).                                       |
 +----------------------------+------------------------------------------------------+
 | Commands around a          | A command taken up by the core stands, so a START    |
 | configuration reset        | that has received its response starts its pass. A    |

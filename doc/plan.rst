@@ -22,20 +22,21 @@ and no data is lost.
 
 The setup unit delivers a primitive over a 208-bit valid/ready link on the west
 edge. The top registers it and broadcasts it along a horizontal spine to eight
-identical tiles. Each tile owns 16 bins in a group of 4 rows by 4 columns. Its
+identical tiles. Each tile owns 12 bins in a group of 4 rows by 3 columns. Its
 edge-test unit evaluates the three edge equations at each bin's trivial-reject
 corner and combines the result with the primitive's bounding box into one
-visibility bit per bin. Sixteen encoders code these bits with an order-0
+visibility bit per bin. Twelve encoders code these bits with an order-0
 Exp-Golomb code into 32-bit partial words held in flops. Filled words wait in
 per-bin slot queues and leave the tile tagged with their bin and line position.
 
 The top merges the tiles' words into a write-combining buffer of four 128 x 64
-1R1W SRAMs with write masks, which holds one 32-byte line for each bin. When a
-bin's line is complete, the drain reads it from all four banks in one cycle,
-and the 128-bit AXI4 write master writes it to the address that the pointer
-table holds for the bin. The pointer table is one 128 x 64 single-port SRAM.
-Configuration, commands and the pointer table are reached over AXI4-Lite at
-half the core clock.
+1R1W SRAMs with write masks. Rows 0 to 95 hold one 32-byte line for each of the
+96 bins, and the other rows are unused. When a bin's line is complete, the
+drain reads it from all four banks in one cycle, and the 128-bit AXI4 write
+master writes it to the address that the pointer table holds for the bin. The
+pointer table is one 128 x 64 single-port SRAM, of which entries 0 to 95 are
+used. Configuration, commands and the pointer table are reached over AXI4-Lite
+at half the core clock.
 
 The top's units are listed below in the order of the data flow.
 
@@ -44,48 +45,52 @@ Unit           Function
 =============  ==================================================================
 vsw_link_in    Port register of the primitive link, flow control, pass start and
                pass_end sequencing
-vsw_bcast      Two-stage broadcast of the registered primitive along the spine
+vsw_bcast      Broadcast register of the primitive, in four copies that each
+               feed two tiles
 vsw_merge      Request and grant per bank over the eight tiles, one word per bank
-               per cycle, pipelined over two cycles
+               per cycle, allocated in two rounds and pipelined over two cycles
 vsw_wcb        Buffer control with four ``vsw_wcb_ram`` banks, per-bin line
                position and drain-pending bits
-vsw_drain      Reads a completed line from all four banks in one cycle and queues
-               it for the write master
+vsw_drain      Picks pending lines in rotating bin order, reads each from all
+               four banks in one cycle and passes it to the write master
 vsw_ptr        Pointer table (``vsw_ptr_ram``), read-modify-write of base and line
                count for each line
-vsw_axi_wr     AXI4 write master, one 2-beat burst per line, up to 64 outstanding
+vsw_axi_wr     AXI4 write master, one 2-beat burst per line, up to 64 open
 vsw_cfg        AXI4-Lite slave, registers and interrupt (``cfg_clk`` domain)
 vsw_cfg_cmd    Core-domain side of the registers, commands and status
 =============  ==================================================================
 
 The tile's units are listed below.
 
-=============  ==================================================================
-Unit           Function
-=============  ==================================================================
-vsw_tile_in    Input register and replicated fan-out registers for the bin slices
-vsw_edge       A'x per column and B'y per row for each edge, per-bin sums at the
-               trivial-reject corner, sign and box test
-vsw_enc        One per bin, with run count, code length, fill position and
-               partial word
-vsw_oq         Per-bin slot queues, one request per bank from the bins' head
-               words, slot status for the top
-=============  ==================================================================
+================  ===============================================================
+Unit              Function
+================  ===============================================================
+vsw_tile_in       Input register, reset stage and replicated fan-out registers
+                  for the column slices
+vsw_edge          Per-bin sums at the trivial-reject corner, sign and box test
+vsw_edge_terms    Column and row terms of one edge, inside ``vsw_edge``
+vsw_enc           One per bin, with run count, code length, fill position and
+                  partial word
+vsw_oq            Slot queues, one request per bank from the bins' head words,
+                  word output and slot status for the top
+vsw_slot_queue    One bin's queue of D words, inside ``vsw_oq``
+vsw_bank_arbiter  Rotating choice of one bin for a bank, inside ``vsw_oq``
+================  ===============================================================
 
 1.2 Tile ports
 --------------
 
 Every tile output is a flop. Every tile input is captured by a flop before use,
-except that ``wo_grant`` and the line-read notice may drive logic ahead of their
-first flop. The tile's port budgets are derived from the top's timing and are
-not part of the locked limits. The ports are listed below.
+except ``wo_grant``, which selects the granted word ahead of the tile's output
+register. The tile's port budgets are derived from the top's timing and are not
+part of the locked limits. The ports are listed below.
 
 =============  ====  =====  ======================================================
 Port           Dir   Width  Function
 =============  ====  =====  ======================================================
 clk            in    1      Core clock
-rst_n          in    1      Core reset from the top's reset pipeline, registered
-                            once more in the tile
+rst_n          in    1      Core reset from the second stage of the top's reset
+                            pipeline, registered once more in the tile
 scan_en        in    1      Scan shift enable, also the clock gates' test enable
 scan_in        in    4      Scan chain inputs
 scan_out       out   4      Scan chain outputs
@@ -93,65 +98,80 @@ tile_index     in    3      Tile position t, tied at the top
 cfg_bin_size   in    2      BIN_SIZE latched at START, static during a pass
 bc_valid       in    1      Broadcast primitive valid
 bc_data        in    208    Broadcast primitive
-wo_req         out   4      Request per bank
+wo_req         out   4      Request per bank, each for one bin
 wo_grant       in    4      Grant per bank for the request made two cycles
                             earlier, at most one bit set
 wo_valid       out   1      Granted word valid
 wo_bank        out   2      Bank of the word
-wo_bin         out   4      Local bin l of the word
+wo_bin         out   4      Local bin l of the word (0 to 11)
 wo_pos         out   3      Line position p of the word
 wo_data        out   32     The word
 wo_read_valid  in    1      Line-read notice for this tile
-wo_read_bin    in    4      Local bin whose line was read
+wo_read_bin    in    4      Local bin whose line was read (0 to 11)
 wo_space_ok    out   1      Every bin has at least R free slot entries
-wo_empty       out   1      Every slot queue is empty and no request or word is
-                            in flight in the tile
+wo_empty       out   1      Every slot queue is empty and the output register
+                            holds no word
 =============  ====  =====  ======================================================
 
 2 Levels and sizes
 ==================
 
 The design has two sign-off levels. Their sign-off names are the module names
-below, and the cell figures count standard cells.
+below, and the cell figures count standard cells after synthesis. The tile's
+planned size is its synthesized count, which replaces the first estimate of
+26,000 cells.
 
-==============================  =========  =============  ===========
-Level                           Module     Planned cells  Cells limit
-==============================  =========  =============  ===========
-Tile (hardened, eight copies)   vsw_tile   26,000         52,000
-Top (own logic, five SRAMs)     vsw_top    14,000         28,000
-==============================  =========  =============  ===========
+==============================  =========  =============  ===============  ===========
+Level                           Module     Planned cells  Synthesized      Cells limit
+==============================  =========  =============  ===============  ===========
+Tile (hardened, eight copies)   vsw_tile   33,220         33,220           52,000
+Top (own logic, five SRAMs)     vsw_top    14,000         about 11,300     28,000
+==============================  =========  =============  ===============  ===========
 
-The size parameter is ``TILE_BIN_COLS`` in the package ``vsw_pkg``, planned at
-4. A tile holds 4 rows of ``TILE_BIN_COLS`` bins. The pass is a grid of
+The size parameter is ``TILE_BIN_COLS`` in the package ``vsw_pkg``, set to 3. A
+tile holds 4 rows of ``TILE_BIN_COLS`` bins. The pass is a grid of
 8 x ``TILE_BIN_COLS`` columns (gx) by 4 rows (gy), and tile t owns columns
 gx = t x ``TILE_BIN_COLS`` + c for c from 0 to ``TILE_BIN_COLS`` - 1 in all four
 rows. The global bin number is b = t x ``BINS_PER_TILE`` + gy x ``TILE_BIN_COLS``
-+ c, and the local bin number inside the tile is l = gy x ``TILE_BIN_COLS`` + c.
++ c, which is b = 12t + 3gy + c, and the local bin number inside the tile is
+l = 3gy + c.
 
 The sizes that follow from the parameter are derived below.
 
-=================================  =============================  ==================
-Quantity                           Rule                           At 4
-=================================  =============================  ==================
-Bins per tile (``BINS_PER_TILE``)  4 x ``TILE_BIN_COLS``          16
-Bins per pass (``NUM_BINS``)       8 x ``BINS_PER_TILE``          128
-Pass grid                          8 x ``TILE_BIN_COLS`` by 4     32 x 4 bins
-Pass size at bin shift s = 3..6    grid x 2^s pixels              256 x 32 to
-                                                                  2048 x 256
-Words per cycle at 1 bit per bin   ``NUM_BINS`` / 32              4
-Instances                          8 x 26,000 + 14,000            222,000 (estimate)
-                                                                  and 5 SRAMs
-=================================  =============================  ==================
+=================================  =============================  ====================
+Quantity                           Rule                           At 3
+=================================  =============================  ====================
+Bins per tile (``BINS_PER_TILE``)  4 x ``TILE_BIN_COLS``          12
+Bins per pass (``NUM_BINS``)       8 x ``BINS_PER_TILE``          96
+Pass grid                          8 x ``TILE_BIN_COLS`` by 4     24 x 4 bins
+Pass size at bin shift s = 3..6    grid x 2^s pixels              192 x 32 to
+                                                                  1536 x 256
+SRAM rows and table entries used   ``NUM_BINS``                   0 to 95 of 128
+Words per cycle at 1 bit per bin   ``NUM_BINS`` / 32              3, or 0.75 of the
+                                                                  4 the ports carry
+Instances                          8 x 33,220 + about 11,300      about 277,000
+                                                                  (estimate) and
+                                                                  5 SRAMs
+=================================  =============================  ====================
 
-Four words per cycle matches the buffer's four write ports and the write
-master's 128-bit beat per cycle. At 20 or 24 bins per tile the pass would hold
-160 or 192 bins, which need 5 or 6 words per cycle at 0.999 bits per bin, and
-the SRAMs hold 128 rows. Only 3 and 4 are therefore usable values. The
-parameter is set once, from the first tile synthesis, to the value whose cell
-count comes nearest 26,000, and it is never overridden on an instance. If the
-tile is still far from 26,000 at 4, the planned size is corrected and the tile
-is neither padded nor cut. The synthesized counts are recorded in the runs
-record.
+The instance figure counts cells after synthesis. Clock-tree cells, buffers
+added in placement and routing, and scan are still to come.
+
+The buffer's four write ports and the write master's 128-bit beat per cycle
+carry four words per cycle. At 20 or 24 bins per tile the pass would hold 160 or
+192 bins, which need 5 or 6 words per cycle at 0.999 bits per bin, and the SRAMs
+hold 128 rows. Only 3 and 4 are therefore usable values. The parameter was set
+once, from the first tile synthesis, to the value whose cell count came nearest
+the planned 26,000. The flow's synthesis gave 44,211 cells at 4 (16 bins) and
+33,220 at 3 (12 bins), as recorded in the tile sizing run in the runs record.
+The tile was neither padded nor cut, and the parameter is never overridden on
+an instance.
+
+At 3 the buffer ports and the AXI port run at 0.75 of their capacity at one
+coded bit per bin, and the spare quarter absorbs lines that complete together.
+With 16 bins per tile the ports would run at 0.999 of capacity, and the lockstep
+run of the testbench reached only 0.964 primitives per cycle. With 12 bins per
+tile it passes.
 
 3 Primitive format
 ==================
@@ -192,8 +212,8 @@ When ``pass_end`` is set, every other bit of the transfer is ignored.
 The bin-size shift is s = 3 + BIN_SIZE, where BIN_SIZE is the CONFIG field
 latched at START, so bins are 8 to 64 pixels square. When ``negate`` is set,
 A' = -A, B' = -B and C' = -C, otherwise the primed values equal the fields.
-The negation is computed with one extra bit, so that -(-32768) is exact, and it
-is applied before the corner is chosen.
+The negation is exact, so -(-32768) is 32768, and it is applied before the
+corner is chosen.
 
 The trivial-reject corner of edge k for bin (gx, gy) is the corner at which the
 edge function is largest::
@@ -208,30 +228,32 @@ y_min <= gy <= y_max, compared unsigned. A box whose minimum exceeds its maximum
 is empty, and columns and rows beyond the pass grid do not exist. A bin is
 visible when it is inside the box and passes all three edges.
 
-The column term A'x is formed once per column and the row term B'y once per
-row. Each bin adds its column's and its row's terms to C' and takes the sign.
+The column term A'x is formed once per column, and the row term B'y + C' once
+per row. Each bin adds its column's and its row's terms and takes the sign. The
+hardware keeps A, B and C as received and, when ``negate`` is set, reads the
+sign of the sum inverted, which gives the same result without a 17-bit
+negation.
 
 4.2 Sum width
 -------------
 
 The terms are largest in magnitude when A' and B' are 32768 or -32768, in the
-last column (gx = 31) and row (gy = 3), and at the largest shift (s = 6). The
+last column (gx = 23) and row (gy = 3), and at the largest shift (s = 6). The
 extremes are listed below.
 
 =======  =======================================  ========================================
 Term     Largest value                            Smallest value
 =======  =======================================  ========================================
-A'x      32768 x 2048 = 67,108,864 (2^26)         -32768 x 1984 = -65,011,712
+A'x      32768 x 1536 = 50,331,648                -32768 x 1472 = -48,234,496
 B'y      32768 x 256 = 8,388,608 (2^23)           -32768 x 192 = -6,291,456
 C'       536,870,912 (2^29)                       -536,870,912
-E        612,368,384                              -608,174,080
+E        595,591,168                              -591,396,864
 =======  =======================================  ========================================
 
-A positive coefficient selects the far corner (x up to 32 x 64 = 2048) and a
-negative one the near corner (x up to 31 x 64 = 1984). Every sum lies within
+A positive coefficient selects the far corner (x up to 24 x 64 = 1536) and a
+negative one the near corner (x up to 23 x 64 = 1472). Every sum lies within
 +/- 2^30 (1,073,741,824), so a 31-bit signed sum is exact. The sums are 32 bits
-wide, which leaves one bit of margin. With ``TILE_BIN_COLS`` at 3 the pass has
-24 columns and the terms are smaller.
+wide, which leaves one bit of margin.
 
 5 Run-length code
 =================
@@ -277,11 +299,13 @@ an adder and a barrel shift.
 5.2 Flush at pass_end
 ---------------------
 
-When ``pass_end`` reaches the encoders, a bin whose run count n is above zero
-emits the code of n as if a visible bit followed the last primitive. Then, if f
-is above zero, P is pushed zero padded in its low bits as the bin's last word.
-A bin can push up to two words in the flush. Afterwards n, f, P and the word
-count are zero, so the next pass starts afresh.
+The flush takes two cycles. When ``pass_end`` reaches the encoders, a bin whose
+run count n is above zero emits the code of n in the first cycle, as if a
+visible bit followed the last primitive, and this code may complete a word. In
+the second cycle, if f is above zero, P is pushed zero padded in its low bits
+as the bin's last word. A bin can therefore push up to two words in the flush,
+one in each cycle. Afterwards n, f, P and the word count are zero, so the next
+pass starts afresh at line position b mod 8.
 
 A decoder reads the codes MSB first from stream word 0, turning value v into v
 zeros and a one, or into 255 zeros for the escape. It stops when the pass's
@@ -358,25 +382,26 @@ latency cycles are spent after the slots. The values are ``WINDOW``,
 
 The stream offsets of section 7.1 spread line completions, but after the start
 of a pass the completion times of many bins can still fall together. The slot
-depth D is sized for the worst case, in which all 128 lines complete together.
-The drain then takes 256 cycles at two AXI cycles per line, and the last bin
+depth D is sized for the worst case, in which all 96 lines complete together.
+The drain then takes 192 cycles at two AXI cycles per line, and the last bin
 waits that long for its line to be read. A bin coding at up to one bit per
-primitive produces 8 words in that time. The terms are listed below.
+primitive produces 6 words in that time. The terms are listed below.
 
 ===================================================================  =====
 Term                                                                 Words
 ===================================================================  =====
-Words coded in 256 cycles at one bit per primitive                   8
+Words coded in 192 cycles at one bit per primitive                   6
 Reserve R                                                            1
-Spare                                                                1
+Spare                                                                3
 D                                                                    10
 ===================================================================  =====
 
-A bin can therefore hold every word that it codes while its line waits, so the
-link need not be held while the coding stays below one bit per bin per
-primitive. Denser traffic
-(up to 1.5 bits per bin per primitive) throttles the link through the reserve,
-and no slot overflows.
+D was set to 10 for 128 bins, where the drain takes 256 cycles and a bin codes
+8 words, and it is kept at 10 with 96 bins. A bin can therefore hold every word
+that it codes while its line waits, so the link need not be held while the
+coding stays below one bit per bin per primitive. Denser traffic (up to 1.5
+bits per bin per primitive) throttles the link through the reserve, and no slot
+overflows.
 
 7 Streams, buffer and memory
 ============================
@@ -388,32 +413,47 @@ Each bin's stream starts at word b mod 8 of its first 32-byte line. Stream
 word n of bin b sits at line position p = (n + b mod 8) mod 8 of line
 k = (n + b mod 8) div 8, counted from the bin's first line in the pass. Bins
 whose bits are equal therefore complete their lines in eight different phases,
-and at most 16 of the 128 lines complete together.
+and at most 12 of the 96 lines complete together. Since b = 12t + l, the first
+position b mod 8 = (4t + l) mod 8 depends on the tile index as well as on the
+local bin. The tile forms it from ``tile_index``.
 
 7.2 Buffer banks
 ----------------
 
 Word n of bin b is written to bank (p[2:1] + b[1:0]) mod 4, row b, half p[0]
-(half 0 is bits 31:0), under the SRAM write mask. Row b of the four banks holds
-the bin's line, and the line is complete when position 7 is written. The drain
-then reads row b from all four banks in one cycle.
+(half 0 is bits 31:0), under the SRAM write mask. Because 12 is a multiple of
+4, b[1:0] equals the local bin's l[1:0], so a tile finds the bank of each word
+without knowing its own index. Row b of the four banks holds the bin's line,
+and the line is complete when position 7 is written. Pending lines are drained
+in rotating bin order, and the drain reads row b from all four banks in one
+cycle, at most one line every two cycles.
 
-A tile presents one request per bank, from the head words of its bins. Only a
-bin's head word may request, so a bin's words reach the buffer in stream order.
-The top grants each bank to at most one tile and each tile at most one bank in
-a cycle, so no bank waits behind another. After sending the word at position 7
-a bin sends nothing until the top reports that line read. A row is therefore
-never written while its drain is pending, and no SRAM sees a write and a read
-of one row in the same cycle.
+A tile presents one request per bank, each for one of its bins, chosen in
+rotating order among the bins whose head word maps to that bank. Only a bin's
+head word may request, so a bin's words reach the buffer in stream order. The
+top registers the requests and allocates the banks in two rounds of offer and
+accept in one cycle. The second round offers the banks left unmatched to the
+tiles left unmatched, which matches more words in a cycle when several banks
+offer themselves to the same tile in the first round. Each bank goes to at
+most one tile and each tile gets at most one bank in a cycle, so no bank waits
+behind another. A request that is not granted is dropped. A bin requests at
+most once every four cycles, so that its next request sees its slot queue after
+the grant of the last one has acted, and a bin that was not granted requests
+again then.
+
+After sending the word at position 7 a bin sends nothing until the top reports
+that line read. A row is therefore never written while its drain is pending,
+and no SRAM sees a write and a read of one row in the same cycle.
 
 7.3 Line address
 ----------------
 
-The pointer table holds, for each bin, a 32-byte aligned 40-bit base address and
-the 24-bit count c of lines written. A line is written as one burst at address
-base + 32 x c, and c is then incremented in the table. Each line takes one read
-and one write of the single port over two cycles, which matches the line's two
-AXI beats. The table entry is laid out as below.
+The pointer table holds, in entry b for b from 0 to 95, bin b's 32-byte
+aligned 40-bit base address and the 24-bit count c of lines written. A line is
+written as one burst at address base + 32 x c, and c is then incremented in the
+table. Each line takes one read and one write of the single port over two
+cycles, which matches the line's two AXI beats. The table entry is laid out as
+below.
 
 =======  ===============================
 Bits     Field
@@ -434,7 +474,28 @@ Position p of line k of bin b is written when stream word n = 8k + p - (b mod 8)
 exists in the pass, that is when 0 <= n < N for a stream of N words. The write
 strobes cover exactly these positions, so the first and the last line of a
 stream are partial, and no stale word from an earlier line or pass reaches
-memory. A bin with no words writes nothing.
+memory. A bin with no words writes nothing. What the bus carries for the
+positions that are not written is specified in the interface specification,
+section 4.2.
+
+7.5 Write master
+----------------
+
+The write master sends each drained line as one AW transfer and two W beats,
+ordered as the interface specification, section 4.3, states. At most 64 bursts
+are open at a time. A burst counts as open from the cycle its address is loaded
+into the AW output register until its B response has been captured in the B
+port flop, and the slot it frees is reused in that cycle. A burst therefore
+holds its slot for its round trip from the AW handshake to the B handshake plus
+two cycles. At full rate a line leaves every two cycles, so 64 slots cover 128
+cycles, and full rate holds for a round trip of up to 126 cycles with AWREADY
+high.
+
+The architecture plan asked for full rate up to a round trip of 128 cycles.
+The design misses that by two cycles, and the miss is kept. At a round trip of
+exactly 128 cycles the write master was measured in simulation at 0.985 beats
+per cycle, as expected from 128 / 130. That is still well above the 0.75 of the
+port's rate that 96 bins need at one coded bit per bin.
 
 8 Pass protocol
 ===============
@@ -447,7 +508,7 @@ Step  Action
 ====  ==========================================================================
 1     Software programs the pointer table and CONFIG while no pass runs.
 2     START latches BIN_SIZE in the core domain, clears DONE, PRIM_COUNT and
-      LINE_COUNT, sets BUSY and opens the link.
+      LINE_COUNT, sets BUSY and opens the link. ERROR is kept.
 3     Accepted primitives are counted in PRIM_COUNT. Lines are drained and
       written as they complete.
 4     A ``pass_end`` transfer closes the link (interface specification,
@@ -481,21 +542,22 @@ counted from the link handshake.
 Cycle    Stage                                                     Level
 =======  ========================================================  ======
 0        Link handshake into the top port register                 top
-1        Broadcast register near the spine centre                  top
+1        Broadcast register, one copy between each pair of tiles   top
 2        Tile input register                                       tile
 3 to 5   Edge test (column and row terms, per-bin sums, sign and   tile
          box)
 6        Encoder update, completed word into the bin's slot        tile
 7        Tile request register, one request per bank               tile
-8        Top request register and bank allocation                  top
-9        Grant register at the tile                                tile
+8        Top request register and bank allocation in two rounds    top
+9        Grant register                                            top
 10       Granted word at the tile output register                  tile
 11       Top merge register                                        top
 12       SRAM write                                                top
 =======  ========================================================  ======
 
-The word latency is 12 cycles, and cycles 13 to 16 are spare. A stage added for
-timing goes after the slots (section 6.1).
+The word latency is 12 cycles from the link handshake to the SRAM write,
+against the limit of 16, so cycles 13 to 16 are spare. A stage added for timing
+goes after the slots (section 6.1).
 
 10 Clocks, resets and commands
 ==============================
@@ -528,29 +590,34 @@ pipelined to the logic. The core reset passes r1 <= ``rst_n`` and r2 <= r1 in
 the top, and the tile registers r2 once more. A third top stage r3 <= r2
 matches the tile stage, and the core is out of reset when r1, r2 and r3 are all
 high. The stages act as listed below, with e the ``clk`` edge at which
-``rst_n`` is sampled.
+``rst_n`` is sampled low and e' the edge at which it is sampled high again.
 
 ==================================================================  ===========
 Action                                                              After edge
 ==================================================================  ===========
-r1 low, core no longer out of reset (``rst_n`` sampled low)         e
-Port valid flops of the link and the write master cleared           e + 1
+r1 low, core no longer out of reset                                 e
+``prim_ready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and             e + 1
+``m_axi_bready`` low
 Top logic in reset                                                  e + 2
 Tile logic in reset                                                 e + 3
-Core out of reset (``rst_n`` sampled high)                          e + 2
+r2 high, top logic running from the next edge                       e' + 1
+r3 high, core out of reset                                          e' + 2
+Tile reset stage high, tile logic running from the next edge        e' + 2
+``m_axi_bready`` high                                               e' + 3
 ==================================================================  ===========
 
 The configuration reset passes c1 <= ``cfg_rst_n`` and c2 <= c1 in
 ``vsw_cfg``. Its stages act as listed below, with e the ``cfg_clk`` edge at
-which ``cfg_rst_n`` is sampled.
+which ``cfg_rst_n`` is sampled low and e' the edge at which it is sampled high
+again.
 
 ==================================================================  ===========
 Action                                                              After edge
 ==================================================================  ===========
-c1 low (``cfg_rst_n`` sampled low)                                  e
+c1 low                                                              e
 AXI4-Lite ready and valid outputs cleared                           e + 1
-Registers at their reset values                                     e + 2
-c1 and c2 high again (``cfg_rst_n`` sampled high)                   e + 1
+Registers and ``irq`` at their reset values                         e + 2
+c1 and c2 high again                                                e' + 1
 ==================================================================  ===========
 
 What is seen at the ports during and after each reset is specified in the
@@ -569,7 +636,7 @@ Pass, link and flow control       cleared, link closed            kept, the pass
 Encoders, slot queues, merge      cleared                         kept
 Buffer line state and drain       cleared                         kept
 AXI4 write master                 cleared, open bursts abandoned  kept
-Pointer-table access in flight    cleared                         abandoned at the port
+Pointer-table access in flight    ended with SLVERR               abandoned at the port
 STATUS, PRIM_COUNT, LINE_COUNT    cleared                         kept
 CONFIG                            kept                            reset values
 Command toggles                   copies load the toggles         toggles cleared, copies
@@ -591,7 +658,13 @@ out of reset, and while the configuration domain is in reset as seen from the
 core and for one ``clk`` cycle after, the copies load the toggle values and no
 command acts. A reset of either domain alone therefore creates no command. DONE
 and ERROR are sticky levels in the core domain, cleared by their commands and
-read directly by ``vsw_cfg``, as are the two counters.
+read directly by ``vsw_cfg``, as are the two counters. START clears DONE,
+PRIM_COUNT and LINE_COUNT but not ERROR. When an event sets DONE or ERROR in
+the cycle in which its clear acts, the set wins.
+
+A core reset while a pointer-table access is in flight ends the access with
+SLVERR, because the core acknowledges every table request with an error while
+it is not out of reset.
 
 11 Registers
 ============
@@ -612,6 +685,9 @@ Address          Register     Function
 0x800 + 8b       PTR_BASE(b)  Low part of bin b's base address, between passes
 0x804 + 8b       PTR_CTRL(b)  High part of the base and line count, between passes
 ===============  ===========  ====================================================
+
+The pointer-table window holds entries for b from 0 to 95, at 0x800 to 0xAFC.
+The rest of its page, 0xB00 to 0xBFF, is unmapped.
 
 12 Clock gating and scan
 ========================
@@ -644,27 +720,36 @@ the runs record.
 13.1 Tile
 ---------
 
-The tile is a 2:1 rectangle at 58% starting utilization, routed on M1 to M6.
-Its first estimate is derived below. It includes the slot queues and full scan,
-and it is replaced by the figures of the first synthesis, which are recorded in
-the runs record.
+The tile is a 2:1 rectangle routed on M1 to M6. Its flow sizes the core from the
+synthesized cell area at 58% utilization, rounded to whole rows, and adds
+margins of four rows (1.08 um) above and below and twice that at the sides, so
+the die keeps the 2:1 shape. The first estimate at 16 bins and the measured
+figures at 12 bins are listed below. The synthesized count is from the tile
+sizing run and the placed figures are from the tile placement run, both in the
+runs record. The first estimate included full scan. The measured figures
+include the slot queues but not yet the scan flops, which come with scan
+insertion.
 
-=====================================================  ========================
-Quantity                                               Estimate
-=====================================================  ========================
-Cells                                                  26,000
-Mean cell area                                         0.14 um²
-Cell area                                              3,640 um²
-Core area at 58%                                       6,276 um²
-Outline at 2:1                                         112 x 56 um
-=====================================================  ========================
+============================  =====================  ===========================
+Quantity                      First estimate         Measured
+============================  =====================  ===========================
+Cells after synthesis         26,000                 33,220
+Cells placed, taps excluded   not estimated          31,856
+Mean cell area                0.14 um²               0.14 um² (derived)
+Cell area                     3,640 um²              about 4,760 um² (derived)
+Core                          6,276 um² at 58%       127.98 x 63.99 um
+                                                     (8,189 um²)
+Utilization                   58%                    58.1% at the floorplan,
+                                                     57.0% placed
+Die                           112 x 56 um            132.30 x 66.15 um
+============================  =====================  ===========================
 
 The mean cell area reflects the share of flops in the slot queues (an ASAP7 flop
 is 0.29 um² and a two-input gate 0.06 um²).
 
 The tile's ports lie on the long edge that faces the spine, near its middle.
-Its 282 pins take about 54 um of the 112 um edge at one pin on every fourth M5
-track (0.192 um). Above the tile, only M7 is left for the top's wiring.
+Its 282 pins take about 54 um of the 132.3 um edge at a span of four M5 tracks
+(0.192 um) per pin. Above the tile, only M7 is left for the top's wiring.
 
 13.2 Top
 --------
@@ -675,25 +760,29 @@ tiles in a row are at most 10 um wide. The 40 x 40 um keep-out for the GPU's
 thermal diode and process monitor sits in the upper row between the first and
 second tiles from the west. It occupies a gap of about 44 um that is not a
 plain channel, so no spine wire passes it. The matching gap in the lower row is
-free for top logic. The outline follows from the tile, as derived below.
+free for top logic. The outline follows from the measured tile, as estimated
+below. The top's flow derives the exact outline from the tile abstract and
+snaps each step to the site and track grids, so its figures can differ from
+these by a few microns.
 
-=========  ======================================================  =========
+=========  ======================================================  ===========
 Dimension  Terms (um)                                              Estimate
-=========  ======================================================  =========
-Width      4 tiles x 112 + keep-out gap 44 + 2 channels x 10 +     525 um
-           2 edge margins x 6.5
-Height     2 rows x 56 + spine 50 + 2 edge margins x 6.5           175 um
-Area                                                               91,875 um²
-=========  ======================================================  =========
+=========  ======================================================  ===========
+Width      4 tiles x 132.30 + keep-out gap 44 + 2 channels x 10    604 um
+           + 2 edge margins x 5.4
+Height     2 rows x 66.15 + spine 50 + 2 edge margins x 5.4        193 um
+Area                                                               116,600 um²
+=========  ======================================================  ===========
 
 The spine holds, from west to east, the link port register, the broadcast
 registers, the merge and the drain between the four buffer banks at the
 centre, and the pointer table with the write master near the east edge.
-``vsw_cfg`` sits at the spine centre. The top's own logic is about 1,960 um² of
-cells (estimate), or 3,380 um² at 58%, and the SRAMs take 1,485 um² (four banks
-of 8.36 x 33.6 um and a pointer table of 16.72 x 21.6 um). Together they fill
-about 17% of the spine and the lower-row gap, so the spine's height is set by
-its wiring.
+``vsw_cfg`` sits at the spine centre. The top's own logic of about 11,300 cells
+takes about 1,580 um² at 0.14 um² per cell (estimate), or 2,730 um² at 58%,
+and the SRAMs take 1,485 um² (four banks of 8.36 x 33.6 um and a pointer table
+of 16.72 x 21.6 um). Together they fill about 13% of the spine (593 x 50 um)
+and the lower-row gap (44 x 66.15 um), so the spine's height is set by its
+wiring.
 
 The banks stand upright in the spine, two on each side of the merge and drain
 logic, with their pin edges facing it and a routing channel on the pin side.
