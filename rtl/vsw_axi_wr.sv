@@ -56,7 +56,8 @@ module vsw_axi_wr
 
   localparam int BEAT_W      = LINE_W / 2;
   localparam int BEAT_STRB_W = BEAT_W / 8;
-  localparam int ADDR_DEPTH  = 2;
+  localparam int QUEUE_DEPTH = 3;
+  localparam int LEAD_LIMIT  = 3;
   localparam int OPEN_W      = 7;
 
   // --------------------------------------------------------------------------
@@ -71,106 +72,124 @@ module vsw_axi_wr
   assign m_axi_awprot  = 3'd0;
 
   // --------------------------------------------------------------------------
-  // Line buffer
+  // Ready inputs
   // --------------------------------------------------------------------------
 
+  // A raw ready input only chooses between holding and advancing its own
+  // channel's output register, and the flags that record the load and the
+  // handshake. Every other register follows those flags one cycle later,
+  // which keeps the 455 ps input budget off the queues and the clock gates.
+
+  logic  w_advance;
+  logic  aw_advance;
+
+  assign w_advance  = !m_axi_wvalid || m_axi_wready;
+  assign aw_advance = !m_axi_awvalid || m_axi_awready;
+
+  // --------------------------------------------------------------------------
+  // Line buffers
+  // --------------------------------------------------------------------------
+
+  // Two buffers alternate, so one line can arrive while the other is still
+  // being sent and the beats run back to back.
+
   logic                    line_accept;
-  logic                    line_held;
-  logic                    line_held_next;
-  logic                    line_clk;
+  logic                    fill_index;
+  logic [1:0]              buffer_full;
+  logic [1:0]              buffer_full_next;
+  logic [1:0]              read_index;
+  logic                    w_taken;
   logic [BIN_W-1:0]        line_bin_q;
-  logic [LINE_W-1:0]       line_data_q;
-  logic [LINE_W/8-1:0]     line_strb_q;
 
   assign line_accept = line_valid && line_ready;
 
-  vsw_clock_gate u_line_gate (
-    .clk         (clk),
-    .enable      (line_accept),
-    .test_enable (scan_en),
-    .gated_clk   (line_clk)
-  );
+  for (genvar index = 0; index < 2; index++) begin : g_buffer
+    logic                 buffer_clk;
+    logic [LINE_W-1:0]    data;
+    logic [LINE_W/8-1:0]  strb;
 
-  always_ff @(posedge line_clk) begin
-    line_bin_q  <= line_bin;
-    line_data_q <= line_data;
-    line_strb_q <= line_strb;
+    vsw_clock_gate u_buffer_gate (
+      .clk         (clk),
+      .enable      (line_accept && (fill_index == 1'(index))),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      data <= line_data;
+      strb <= line_strb;
+    end
+
+    // A buffer is free once the load of its second beat has been recorded
+    assign buffer_full_next[index] = (line_accept && (fill_index == 1'(index)))
+                                     || (buffer_full[index] && !(w_taken && (read_index == {1'(index), 1'b1})));
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_accept) begin
+      line_bin_q <= line_bin;
+    end
   end
 
   // --------------------------------------------------------------------------
   // Write data channel
   // --------------------------------------------------------------------------
 
-  // Beat 1 of a line waits in the upper register, which frees the line
-  // buffer one beat early so that the next line can arrive in time for
-  // back-to-back beats.
+  // read_index is the next beat as of the last recorded load, and w_taken
+  // says that the output register took one more beat at the last edge.
 
-  logic                    upper_held;
-  logic                    upper_held_next;
-  logic                    upper_clk;
-  logic [BEAT_W-1:0]       upper_data;
-  logic [BEAT_STRB_W-1:0]  upper_strb;
-  logic                    w_free;
-  logic                    w_load_lower;
-  logic                    w_load_upper;
-  logic                    w_load;
+  logic [1:0]              beat_index;
+  logic                    beat_ready;
+  logic [LINE_W-1:0]       beat_line_data;
+  logic [LINE_W/8-1:0]     beat_line_strb;
+  logic [BEAT_W-1:0]       beat_data;
+  logic [BEAT_STRB_W-1:0]  beat_strb;
   logic                    w_clk;
 
-  assign w_free       = !m_axi_wvalid || m_axi_wready;
-  assign w_load_upper = w_free && upper_held;
-  assign w_load_lower = w_free && !upper_held && line_held;
-  assign w_load       = w_load_upper || w_load_lower;
+  assign beat_index = read_index + 2'(w_taken);
+  assign beat_ready = buffer_full[beat_index[1]];
 
-  assign line_held_next  = line_accept || (line_held && !w_load_lower);
-  assign upper_held_next = w_load_lower || (upper_held && !w_load_upper);
-
-  vsw_clock_gate u_upper_gate (
-    .clk         (clk),
-    .enable      (w_load_lower),
-    .test_enable (scan_en),
-    .gated_clk   (upper_clk)
-  );
-
-  always_ff @(posedge upper_clk) begin
-    upper_data <= line_data_q[LINE_W-1:BEAT_W];
-    upper_strb <= line_strb_q[LINE_W/8-1:BEAT_STRB_W];
-  end
+  assign beat_line_data = beat_index[1] ? g_buffer[1].data : g_buffer[0].data;
+  assign beat_line_strb = beat_index[1] ? g_buffer[1].strb : g_buffer[0].strb;
+  assign beat_data      = beat_index[0] ? beat_line_data[LINE_W-1:BEAT_W] : beat_line_data[BEAT_W-1:0];
+  assign beat_strb      = beat_index[0] ? beat_line_strb[LINE_W/8-1:BEAT_STRB_W]
+                                        : beat_line_strb[BEAT_STRB_W-1:0];
 
   vsw_clock_gate u_w_gate (
     .clk         (clk),
-    .enable      (w_load),
+    .enable      (beat_ready),
     .test_enable (scan_en),
     .gated_clk   (w_clk)
   );
 
   always_ff @(posedge w_clk) begin
-    if (upper_held) begin
-      m_axi_wdata <= upper_data;
-      m_axi_wstrb <= upper_strb;
-    end else begin
-      m_axi_wdata <= line_data_q[BEAT_W-1:0];
-      m_axi_wstrb <= line_strb_q[BEAT_STRB_W-1:0];
+    if (w_advance) begin
+      m_axi_wdata <= beat_data;
+      m_axi_wstrb <= beat_strb;
+      m_axi_wlast <= beat_index[0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_first_n) begin
       m_axi_wvalid <= 1'b0;
-    end else if (w_free) begin
-      m_axi_wvalid <= upper_held || line_held;
+    end else if (w_advance) begin
+      m_axi_wvalid <= beat_ready;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      line_held   <= 1'b0;
-      upper_held  <= 1'b0;
-      m_axi_wlast <= 1'b0;
+      w_taken     <= 1'b0;
+      read_index  <= 2'd0;
+      fill_index  <= 1'b0;
+      buffer_full <= 2'b00;
     end else begin
-      line_held  <= line_held_next;
-      upper_held <= upper_held_next;
-      if (w_load) begin
-        m_axi_wlast <= upper_held;
+      w_taken     <= w_advance && beat_ready;
+      read_index  <= beat_index;
+      buffer_full <= buffer_full_next;
+      if (line_accept) begin
+        fill_index <= !fill_index;
       end
     end
   end
@@ -179,8 +198,9 @@ module vsw_axi_wr
   // Pointer table request
   // --------------------------------------------------------------------------
 
-  // The bin stays in the line buffer for the read and the write cycle of
-  // the table update, because the next line cannot arrive sooner.
+  // The bin stays in its register for the read and the write cycle of the
+  // table update. line_ready is low in the cycle after a line, because it
+  // still looks at the buffer that the line has just filled.
 
   assign ptr_line_bin = line_bin_q;
 
@@ -193,88 +213,97 @@ module vsw_axi_wr
   end
 
   // --------------------------------------------------------------------------
-  // Address queue
+  // Lines ahead of their address
   // --------------------------------------------------------------------------
 
-  // Lines whose address has not reached the AW register are counted from
-  // acceptance, so the two queue entries can never overflow. The count
-  // also bounds how far W runs ahead of AW.
+  // A line counts from its acceptance until its AW handshake has been
+  // recorded, so the write data never leads the accepted addresses by more
+  // than LEAD_LIMIT lines. Every queued address belongs to a counted line,
+  // which bounds the queue to the same depth.
 
-  logic [1:0]              addr_owed;
-  logic [1:0]              addr_owed_next;
-  logic [1:0]              queue_count;
-  logic                    queue_write_index;
-  logic                    queue_read_index;
-  logic                    queue_empty;
-  logic                    queue_push;
-  logic                    queue_pop;
-  logic [39:5]             queue_entry0;
-  logic [39:5]             queue_entry1;
-  logic                    queue_clk0;
-  logic                    queue_clk1;
-  logic                    aw_free;
-  logic                    aw_candidate;
-  logic                    aw_load;
-  logic                    aw_clk;
-  logic [OPEN_W-1:0]       open_bursts;
-  logic                    open_full;
-  logic                    b_valid_q;
-
-  assign queue_empty  = (queue_count == 2'd0);
-  assign open_full    = open_bursts[OPEN_W-1] && !b_valid_q;
-  assign aw_free      = !m_axi_awvalid || m_axi_awready;
-  assign aw_candidate = !queue_empty || ptr_addr_valid;
-  assign aw_load      = aw_free && aw_candidate && !open_full;
-  assign queue_pop    = aw_load && !queue_empty;
-  assign queue_push   = ptr_addr_valid && !(aw_load && queue_empty);
+  logic [1:0]              lines_ahead;
+  logic [1:0]              lines_ahead_next;
+  logic                    aw_accepted;
 
   always_comb begin
-    addr_owed_next = addr_owed;
-    if (line_accept && !aw_load) begin
-      addr_owed_next = addr_owed + 2'd1;
-    end else if (aw_load && !line_accept) begin
-      addr_owed_next = addr_owed - 2'd1;
+    lines_ahead_next = lines_ahead;
+    if (line_accept && !aw_accepted) begin
+      lines_ahead_next = lines_ahead + 2'd1;
+    end else if (aw_accepted && !line_accept) begin
+      lines_ahead_next = lines_ahead - 2'd1;
     end
-  end
-
-  vsw_clock_gate u_queue_gate0 (
-    .clk         (clk),
-    .enable      (queue_push && !queue_write_index),
-    .test_enable (scan_en),
-    .gated_clk   (queue_clk0)
-  );
-
-  vsw_clock_gate u_queue_gate1 (
-    .clk         (clk),
-    .enable      (queue_push && queue_write_index),
-    .test_enable (scan_en),
-    .gated_clk   (queue_clk1)
-  );
-
-  always_ff @(posedge queue_clk0) begin
-    queue_entry0 <= ptr_addr;
-  end
-
-  always_ff @(posedge queue_clk1) begin
-    queue_entry1 <= ptr_addr;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      addr_owed         <= 2'd0;
-      queue_count       <= 2'd0;
-      queue_write_index <= 1'b0;
-      queue_read_index  <= 1'b0;
-      line_ready        <= 1'b0;
+      lines_ahead <= 2'd0;
+      line_ready  <= 1'b0;
     end else begin
-      addr_owed   <= addr_owed_next;
-      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
-      line_ready  <= !line_held_next && (addr_owed_next != 2'(ADDR_DEPTH));
-      if (queue_push) begin
-        queue_write_index <= !queue_write_index;
+      lines_ahead <= lines_ahead_next;
+      line_ready  <= !buffer_full_next[fill_index] && (lines_ahead_next != 2'(LEAD_LIMIT));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Address queue
+  // --------------------------------------------------------------------------
+
+  // Every table address is pushed. An address that finds the queue empty
+  // can go to the AW register in the same cycle, and it is then popped one
+  // cycle later like any other, when aw_taken records the load.
+
+  logic [1:0]              queue_count;
+  logic [1:0]              queue_write_slot;
+  logic [1:0]              queue_read_slot;
+  logic [39:5]             queue_head;
+  logic                    aw_taken;
+  logic                    open_full;
+  logic                    address_ready;
+  logic [39:5]             address_next;
+
+  function automatic logic [1:0] next_slot(input logic [1:0] slot);
+    return (slot == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : slot + 2'd1;
+  endfunction
+
+  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_queue
+    logic         entry_clk;
+    logic [39:5]  entry;
+
+    vsw_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (ptr_addr_valid && (queue_write_slot == 2'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= ptr_addr;
+    end
+  end
+
+  always_comb begin
+    case (queue_read_slot)
+      2'd0:    queue_head = g_queue[0].entry;
+      2'd1:    queue_head = g_queue[1].entry;
+      default: queue_head = g_queue[2].entry;
+    endcase
+  end
+
+  assign address_ready = !aw_taken && ((queue_count != 2'd0) || ptr_addr_valid) && !open_full;
+  assign address_next  = (queue_count == 2'd0) ? ptr_addr : queue_head;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      queue_count      <= 2'd0;
+      queue_write_slot <= 2'd0;
+      queue_read_slot  <= 2'd0;
+    end else begin
+      queue_count <= queue_count + 2'(ptr_addr_valid) - 2'(aw_taken);
+      if (ptr_addr_valid) begin
+        queue_write_slot <= next_slot(queue_write_slot);
       end
-      if (queue_pop) begin
-        queue_read_index <= !queue_read_index;
+      if (aw_taken) begin
+        queue_read_slot <= next_slot(queue_read_slot);
       end
     end
   end
@@ -283,22 +312,22 @@ module vsw_axi_wr
   // Write address channel
   // --------------------------------------------------------------------------
 
+  // aw_taken blocks the cycle after a load, which leaves one address every
+  // two cycles, the rate of the lines.
+
   logic [39:5]             awaddr_q;
+  logic                    aw_clk;
 
   vsw_clock_gate u_aw_gate (
     .clk         (clk),
-    .enable      (aw_load),
+    .enable      (address_ready),
     .test_enable (scan_en),
     .gated_clk   (aw_clk)
   );
 
   always_ff @(posedge aw_clk) begin
-    if (queue_empty) begin
-      awaddr_q <= ptr_addr;
-    end else if (queue_read_index) begin
-      awaddr_q <= queue_entry1;
-    end else begin
-      awaddr_q <= queue_entry0;
+    if (aw_advance) begin
+      awaddr_q <= address_next;
     end
   end
 
@@ -307,8 +336,18 @@ module vsw_axi_wr
   always_ff @(posedge clk) begin
     if (!rst_first_n) begin
       m_axi_awvalid <= 1'b0;
-    end else if (aw_free) begin
-      m_axi_awvalid <= aw_load;
+    end else if (aw_advance) begin
+      m_axi_awvalid <= address_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      aw_taken    <= 1'b0;
+      aw_accepted <= 1'b0;
+    end else begin
+      aw_taken    <= aw_advance && address_ready;
+      aw_accepted <= m_axi_awvalid && m_axi_awready;
     end
   end
 
@@ -318,6 +357,8 @@ module vsw_axi_wr
 
   logic [3:0]              b_id_q;
   logic [1:0]              b_resp_q;
+  logic                    b_valid_q;
+  logic [OPEN_W-1:0]       open_bursts;
 
   always_ff @(posedge clk) begin
     m_axi_bready <= core_out_of_reset;
@@ -333,22 +374,25 @@ module vsw_axi_wr
     end
   end
 
-  // A burst counts as open from its AW register load until its response
-  // leaves the port register. A slot that the response frees is reused in
-  // the same cycle.
+  // A burst counts as open from its AW register load, which no other load
+  // follows before aw_taken has counted it, until its response leaves the
+  // port register. A slot that the response frees is reused in that cycle.
+  assign open_full = open_bursts[OPEN_W-1] && !b_valid_q;
+
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       open_bursts <= '0;
     end else begin
-      open_bursts <= open_bursts + OPEN_W'(aw_load) - OPEN_W'(b_valid_q);
+      open_bursts <= open_bursts + OPEN_W'(aw_taken) - OPEN_W'(b_valid_q);
     end
   end
 
   assign line_done   = b_valid_q;
   assign error_event = b_valid_q && ((b_resp_q != 2'b00) || (b_id_q != 4'd0));
 
-  // Every line in the write path holds either an owed address or an open
-  // burst, so these two counts alone show an idle master.
-  assign axi_idle = (addr_owed == 2'd0) && (open_bursts == '0);
+  // A line is counted ahead until its AW handshake is recorded, and its
+  // burst is open from the cycle after its load, so these two counts alone
+  // show an idle master.
+  assign axi_idle = (lines_ahead == 2'd0) && (open_bursts == '0);
 
 endmodule

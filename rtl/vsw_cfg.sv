@@ -233,8 +233,12 @@ module vsw_cfg
   assign write_respond = ((write_phase == PHASE_ACCEPT) && !write_issue)
                          || ((write_phase == PHASE_TABLE) && table_acked);
 
+  // The access state is cleared by the first reset stage, with the ready
+  // and response flops. The master is reset with cfg_rst_n, so an access
+  // in flight then has no master left, and a phase that ran on into the
+  // second stage would raise its response after the reset.
   always_ff @(posedge cfg_clk) begin
-    if (!reset_stage2) begin
+    if (!reset_stage1) begin
       write_phase <= PHASE_IDLE;
     end else begin
       case (write_phase)
@@ -364,7 +368,7 @@ module vsw_cfg
                         || ((read_phase == PHASE_TABLE) && table_acked);
 
   always_ff @(posedge cfg_clk) begin
-    if (!reset_stage2) begin
+    if (!reset_stage1) begin
       read_phase <= PHASE_IDLE;
     end else begin
       case (read_phase)
