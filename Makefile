@@ -46,9 +46,9 @@ SIGNOFF_CORES ?= 4
 TILE_RESULTS   = build/vsw_tile/results/asap7/vsw_tile/base
 TOP_RESULTS    = build/vsw_top/results/asap7/vsw_top/base
 
-.PHONY: test test-model test-docs test-bench test-checks early check-floorplan
+.PHONY: test test-model test-docs test-bench early check-floorplan
 
-test: test-model test-docs test-checks test-bench
+test: test-model test-docs test-bench
 
 test-model:
 	python3 model/selftest.py
@@ -62,15 +62,6 @@ test-bench:
 	signoff run signoff/vsw_tile.toml --only lock,design,bench,mutants \
 	  --out build/signoff/vsw_tile.test -j $(SIGNOFF_CORES)
 
-# The floorplan check must reject a tile routed above M6
-test-checks: tile-place
-	sed 's/MAX_ROUTING_LAYER = M6/MAX_ROUTING_LAYER = M7/' flow/vsw_tile/config.mk > build/vsw_tile/config_bad_layer.mk
-	! FLOORPLAN_LEVEL=vsw_tile FLOORPLAN_ODB=$(TILE_RESULTS)/3_place.odb \
-	  FLOORPLAN_START_ODB=$(TILE_RESULTS)/2_1_floorplan.odb \
-	  FLOORPLAN_CONFIG=build/vsw_tile/config_bad_layer.mk \
-	  openroad -python -exit scripts/check_floorplan.py > build/vsw_tile/check_bad_layer.log 2>&1
-	grep -q "FLOORPLAN FAIL" build/vsw_tile/check_bad_layer.log
-
 # ----------------------------------------------------------------------------
 # Early sign-off and floorplan targets
 # ----------------------------------------------------------------------------
@@ -81,7 +72,15 @@ early: tile-place top-synth
 	signoff run signoff/vsw_top.toml --early $(TOP_RESULTS)/1_2_yosys.v \
 	  --out build/signoff/vsw_top.early -j $(SIGNOFF_CORES)
 
+# The check runs once on a bad input, a tile allowed to route above M6, and
+# must reject it
 check-floorplan: tile-place top-floorplan
+	sed 's/MAX_ROUTING_LAYER = M6/MAX_ROUTING_LAYER = M7/' flow/vsw_tile/config.mk > build/vsw_tile/config_bad_layer.mk
+	! FLOORPLAN_LEVEL=vsw_tile FLOORPLAN_ODB=$(TILE_RESULTS)/3_place.odb \
+	  FLOORPLAN_START_ODB=$(TILE_RESULTS)/2_1_floorplan.odb \
+	  FLOORPLAN_CONFIG=build/vsw_tile/config_bad_layer.mk \
+	  openroad -python -exit scripts/check_floorplan.py > build/vsw_tile/check_bad_layer.log 2>&1
+	grep -q "FLOORPLAN FAIL" build/vsw_tile/check_bad_layer.log
 	FLOORPLAN_LEVEL=vsw_tile FLOORPLAN_ODB=$(TILE_RESULTS)/3_place.odb \
 	  FLOORPLAN_START_ODB=$(TILE_RESULTS)/2_1_floorplan.odb \
 	  FLOORPLAN_CONFIG=flow/vsw_tile/config.mk \

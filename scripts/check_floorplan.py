@@ -104,6 +104,36 @@ def layer_above(layer, limit):
 
 
 # ----------------------------------------------------------------------------
+# Both levels
+# ----------------------------------------------------------------------------
+
+def check_supplies(block):
+    unconnected = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None:
+                unconnected.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    judge(not unconnected, f"every supply pin is connected ({len(unconnected)} unconnected: {unconnected[:5]})")
+
+
+def check_macros(block):
+    die = block.getDieArea()
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    for inst in macros:
+        box = inst.getBBox()
+        judge(inst.isPlaced(), f"macro {inst.getName()} is placed")
+        judge(die.xMin() <= box.xMin() and box.xMax() <= die.xMax()
+              and die.yMin() <= box.yMin() and box.yMax() <= die.yMax(),
+              f"macro {inst.getName()} lies inside the die")
+    for index, first in enumerate(macros):
+        for second in macros[index + 1:]:
+            a = first.getBBox()
+            b = second.getBBox()
+            overlap = a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
+            judge(not overlap, f"macros {first.getName()} and {second.getName()} do not overlap")
+
+
+# ----------------------------------------------------------------------------
 # Tile
 # ----------------------------------------------------------------------------
 
@@ -171,7 +201,7 @@ def check_top(block, config):
     keepout_boxes = []
     for blockage in keepouts:
         box = blockage.getBBox()
-        if abs(box.dx() / microns - KEEPOUT_SIZE_UM) < 0.5 and abs(box.dy() / microns - KEEPOUT_SIZE_UM) < 0.5:
+        if abs((box.xMax() - box.xMin()) / microns - KEEPOUT_SIZE_UM) < 0.5 and abs((box.yMax() - box.yMin()) / microns - KEEPOUT_SIZE_UM) < 0.5:
             keepout_boxes.append(box)
     judge(len(keepout_boxes) == 1, f"{len(keepout_boxes)} placement keep-out of {KEEPOUT_SIZE_UM} um square, target 1")
     routing_layers = set()
@@ -252,6 +282,8 @@ def load(path):
 
 
 chip_block = load(odb_path)
+check_supplies(chip_block)
+check_macros(chip_block)
 if level == "vsw_tile":
     check_tile(chip_block, config_path, load(start_path))
 else:

@@ -47,3 +47,11 @@ puts [format "%-26s %.3f x %.3f um" "Core" [ord::dbu_to_microns [$core dx]] [ord
 puts [format "%-26s %.1f%%" "Utilization" [expr {100.0 * [cell_area] / $core_area}]]
 puts [format "%-26s %d" "Cells" [llength $cells]]
 puts [format "%-26s %.1f%%" "SLVT share" [expr {100.0 * $slvt / [llength $cells]}]]
+
+# ----------------------------------------------------------------------------
+# Worst paths
+# ----------------------------------------------------------------------------
+
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
+  -format end -digits 1
+report_checks -path_delay max -corner slow -digits 1

@@ -59,5 +59,6 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 # ----------------------------------------------------------------------------
 
-export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/io.tcl
+export PRE_IO_PLACEMENT_TCL  = $(DESIGN_DIR)/io.tcl
+export POST_DETAIL_PLACE_TCL = flow/lib/connect_supplies.tcl
 export PLACE_PINS_ARGS      = -min_distance 3 -min_distance_in_tracks
