@@ -74,7 +74,7 @@ early: tile-place top-synth
 
 # The check runs once on a bad input, a tile allowed to route above M6, and
 # must reject it
-check-floorplan: tile-place top-floorplan
+check-floorplan: tile-place top-pins
 	sed 's/MAX_ROUTING_LAYER = M6/MAX_ROUTING_LAYER = M7/' flow/vsw_tile/config.mk > build/vsw_tile/config_bad_layer.mk
 	! FLOORPLAN_LEVEL=vsw_tile FLOORPLAN_ODB=$(TILE_RESULTS)/3_place.odb \
 	  FLOORPLAN_START_ODB=$(TILE_RESULTS)/2_1_floorplan.odb \
@@ -85,6 +85,6 @@ check-floorplan: tile-place top-floorplan
 	  FLOORPLAN_START_ODB=$(TILE_RESULTS)/2_1_floorplan.odb \
 	  FLOORPLAN_CONFIG=flow/vsw_tile/config.mk \
 	  openroad -python -exit scripts/check_floorplan.py
-	FLOORPLAN_LEVEL=vsw_top FLOORPLAN_ODB=$(TOP_RESULTS)/2_floorplan.odb \
+	FLOORPLAN_LEVEL=vsw_top FLOORPLAN_ODB=$(TOP_RESULTS)/3_2_place_iop.odb \
 	  FLOORPLAN_CONFIG=flow/vsw_top/config.mk \
 	  openroad -python -exit scripts/check_floorplan.py

@@ -78,8 +78,10 @@ set_output_delay {*}$cfg -max 730 $lite_outputs
 set_output_delay {*}$cfg -min 0   $lite_outputs
 
 # Scan
-# scan_en stays free in this mode so that the flow also repairs hold on the
-# shift paths. Chains 0 to 15 hold clk flops and chain 16 the cfg_clk flops.
+# scan_en is held low in functional operation, and its paths to the scan
+# muxes and clock-gate test enables of all eight tiles are timed in shift
+# mode. Chains 0 to 15 hold clk flops and chain 16 the cfg_clk flops.
+set_case_analysis 0 [get_ports scan_en]
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 16} {incr chain} {

@@ -78,6 +78,7 @@
   "spec": "doc/plan.rst",
   "model": "model/vsw_model.py",
   "macros": [
+    "vsw_tile",
     "fakeregfile_128x64",
     "fakeram7_128x64"
   ],

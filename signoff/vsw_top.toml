@@ -21,6 +21,12 @@ sdc  = ["constraints/vsw_top_shift.sdc"]
 # Macros
 # ----------------------------------------------------------------------------
 
+# views of the placed tile until the routed tile exists
+[[macro]]
+name = "vsw_tile"
+lef  = "build/vsw_tile/abstract/vsw_tile.lef"
+lib  = { slow = "build/vsw_tile/abstract/vsw_tile_slow.lib", typical = "build/vsw_tile/abstract/vsw_tile_typical.lib", fast = "build/vsw_tile/abstract/vsw_tile_fast.lib" }
+
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]

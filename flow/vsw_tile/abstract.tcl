@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl   Tile abstract for the top: LEF and one corner's Liberty
+# abstract.tcl   Tile abstract: LEF and one corner's Liberty
 # ============================================================================
 
 # Run once per corner (ABSTRACT_CORNER slow, typical or fast), each in a

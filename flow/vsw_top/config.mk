@@ -86,6 +86,7 @@ export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
 # ----------------------------------------------------------------------------
 
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pin_place.tcl
+export POST_DETAIL_PLACE_TCL = flow/lib/connect_supplies.tcl
 export IO_PLACER_H          = M4 M6
 export IO_PLACER_V          = M5 M7
 export PLACE_DENSITY        = 0.60

@@ -31,51 +31,15 @@ foreach inst [$block getInsts] {
 # Sensor keep-out
 # ----------------------------------------------------------------------------
 
-# The bump grid is balanced on the die, with the same distance from the
-# first and the last bump to either edge and every 20 um pad on the die,
-# and one of its points carries the sensor's bump. That point is chosen in
-# the middle of the upper row's keep-out gap, and the keep-out is centred
-# on it.
-proc balanced_bump_point { die_length pitch pad low high } {
-  set first [expr {fmod($die_length, $pitch) / 2}]
-  set step  [expr {$pitch / 2}]
-  if {$first < $pad / 2} {
-    set first [expr {$first + $step}]
-    set step  $pitch
-  }
-  set middle [expr {($low + $high) / 2}]
-  set point  [expr {$first + round(($middle - $first) / $step) * $step}]
-  return [expr {min(max($point, $low), $high)}]
-}
-
-set bump_pitch   50.0
-set bump_pad     20.0
-set keepout_half [expr {$::env(TOP_KEEPOUT_SIZE) / 2.0}]
-set clearance    [expr {($::env(TOP_KEEPOUT_GAP) - $::env(TOP_KEEPOUT_SIZE)) / 2.0}]
-
-set gap_west  [expr {[lindex $column_x 0] + $tile_width}]
-set gap_east  [lindex $column_x 1]
-set keepout_x [balanced_bump_point $die_width $bump_pitch $bump_pad \
-                 [expr {$gap_west + $clearance + $keepout_half}] \
-                 [expr {$gap_east - $clearance - $keepout_half}]]
-set keepout_y [balanced_bump_point $die_height $bump_pitch $bump_pad \
-                 [expr {$upper_y + $keepout_half}] \
-                 [expr {$upper_y + $tile_height - $keepout_half}]]
-set keepout_x [expr {round($keepout_x * 1000) / 1000.0}]
-set keepout_y [expr {round($keepout_y * 1000) / 1000.0}]
-
-set keepout [list [expr {$keepout_x - $keepout_half}] [expr {$keepout_y - $keepout_half}] \
-                  [expr {$keepout_x + $keepout_half}] [expr {$keepout_y + $keepout_half}]]
-create_blockage -region $keepout
-
-# Every metal layer is closed over it, so no signal or strap of the top
+# The keep-out, placed by floorplan.tcl under the sensor's bump, blocks
+# placement and every metal layer, so no cell, signal or strap of the top
 # crosses the sensor.
+create_blockage -region $keepout
 lassign [lmap value $keepout {expr {round($value * $microns)}}] x1 y1 x2 y2
 for {set level 1} {$level <= 9} {incr level} {
   odb::dbObstruction_create $block [$tech findLayer M$level] $x1 $y1 $x2 $y2
 }
-puts [format "Sensor keep-out %.3f %.3f %.3f %.3f, sensor bump at %.3f %.3f" \
-        {*}$keepout $keepout_x $keepout_y]
+puts [format "Sensor keep-out %.3f %.3f %.3f %.3f" {*}$keepout]
 
 # Tapcell cuts rows around macros but not around a placement blockage, so
 # the rows are cut here, or taps and endcaps would land in the keep-out.
@@ -84,10 +48,10 @@ puts [format "Sensor keep-out %.3f %.3f %.3f %.3f, sensor bump at %.3f %.3f" \
 # (PDN-0179).
 set row_halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $microns)}]
 set row_halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $microns)}]
-set cut_x1 [expr {$x1 - $row_halo_x}]
-set cut_y1 [expr {$y1 - $row_halo_y}]
-set cut_x2 [expr {$x2 + $row_halo_x}]
-set cut_y2 [expr {$y2 + $row_halo_y}]
+set cut_x1     [expr {$x1 - $row_halo_x}]
+set cut_y1     [expr {$y1 - $row_halo_y}]
+set cut_x2     [expr {$x2 + $row_halo_x}]
+set cut_y2     [expr {$y2 + $row_halo_y}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] <= $cut_y1 || [$box yMin] >= $cut_y2 || [$box xMax] <= $cut_x1 || [$box xMin] >= $cut_x2} {

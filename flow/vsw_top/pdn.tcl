@@ -12,26 +12,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Bump grid
 # ----------------------------------------------------------------------------
 
-# Bumps stand on a 50 um checkerboard whose point at the keep-out centre
-# carries the sensor's bump. Under every bump, M8 and M9 each hold two
-# straps of either net: VDD 2.5 um before a multiple of 10 um from the bump
-# and VSS 2.5 um after it. The 20 um pad of any bump therefore covers two
-# straps of its own net on each layer.
-set block   [ord::get_db_block]
-set microns [$block getDbUnitsPerMicron]
-foreach blockage [$block getBlockages] {
-  set keepout [$blockage getBBox]
-}
-set bump_x [expr {([$keepout xMin] + [$keepout xMax]) / 2.0 / $microns}]
-set bump_y [expr {([$keepout yMin] + [$keepout yMax]) / 2.0 / $microns}]
+# The bumps stand on a 50 um checkerboard of VDD and VSS, set in
+# floorplan.tcl. Under every bump, M8 and M9 each hold two straps of either
+# net: VDD 2.5 um before a multiple of 10 um from the bump and VSS 2.5 um
+# after it. The 20 um pad of any bump therefore covers two straps of its
+# own net on each layer.
+source $::env(DESIGN_DIR)/floorplan.tcl
 
+set block  [ord::get_db_block]
 set core   [$block getCoreArea]
-set core_x [expr {[$core xMin] / double($microns)}]
-set core_y [expr {[$core yMin] / double($microns)}]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
 
-set mesh_pitch   10.0
-set mesh_width    1.6
-set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+set mesh_pitch    10.0
+set mesh_width     1.6
+set mesh_spacing  [expr {$mesh_pitch / 2 - $mesh_width}]
 set mesh_x_offset [expr {fmod($bump_x - $mesh_pitch / 4 - $core_x + 10 * $mesh_pitch, $mesh_pitch)}]
 set mesh_y_offset [expr {fmod($bump_y - $mesh_pitch / 4 - $core_y + 10 * $mesh_pitch, $mesh_pitch)}]
 

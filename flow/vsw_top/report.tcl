@@ -1,5 +1,5 @@
 # ============================================================================
-# report.tcl   Placed top: macros, keep-out, worst paths, picture
+# report.tcl   Placed top: macros, bumps, units, worst paths, picture
 # ============================================================================
 
 source [file join [file dirname [info script]] .. lib report.tcl]
@@ -31,6 +31,30 @@ foreach entry [lsort -dictionary -index 0 $macros] {
 }
 foreach blockage [$block getBlockages] {
   puts [format "%-22s %-20s %-6s %s" keep-out "placement blockage" "" [box_text [$blockage getBBox]]]
+}
+
+# ----------------------------------------------------------------------------
+# Bumps
+# ----------------------------------------------------------------------------
+
+# Checkerboard from the sensor's bump, whose place counts as VSS: VDD where
+# the column and row steps from it add up to an odd number
+source [file join [file dirname [info script]] floorplan.tcl]
+
+puts ""
+puts [format "%-8s %9s %9s" Bump x y]
+set first_x [expr {$bump_x - floor(($bump_x - $bump_pad / 2) / $bump_pitch) * $bump_pitch}]
+set first_y [expr {$bump_y - floor(($bump_y - $bump_pad / 2) / $bump_pitch) * $bump_pitch}]
+for {set y $first_y} {$y + $bump_pad / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+  for {set x $first_x} {$x + $bump_pad / 2 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+    set steps [expr {round(abs($x - $bump_x) / $bump_pitch) + round(abs($y - $bump_y) / $bump_pitch)}]
+    if {$steps == 0} {
+      set net sensor
+    } else {
+      set net [expr {$steps % 2 ? "VDD" : "VSS"}]
+    }
+    puts [format "%-8s %9.3f %9.3f" $net $x $y]
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # top.mk   Tile abstract and top-level flow targets
 # ============================================================================
 
-# Included by the Makefile, whose FLOW runs the stock flow with the shared
+# Included by the Makefile, whose FLOW runs the stock flow with the common
 # settings (threads, cells barred from use)
 
 # ----------------------------------------------------------------------------
@@ -43,13 +43,18 @@ tile-abstract: tile-place
 
 TOP_FLOW = $(FLOW) DESIGN_CONFIG=flow/vsw_top/config.mk WORK_HOME=build/vsw_top
 
-.PHONY: top-synth top-floorplan top-place top-report
+.PHONY: top-synth top-floorplan top-pins top-place top-report
 
 top-synth: tile-abstract
 	$(TOP_FLOW) synth
 
 top-floorplan: top-synth
 	$(TOP_FLOW) floorplan
+
+# Pins are placed after a first global placement of the cells, so the
+# first database that holds every pin is 3_2_place_iop.odb
+top-pins: top-floorplan
+	$(TOP_FLOW) 3_2_place_iop
 
 top-place: top-floorplan
 	$(TOP_FLOW) place
