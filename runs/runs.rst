@@ -1,0 +1,69 @@
+====
+Runs
+====
+
+Each run that decided something is listed below, newest last. Slack figures
+are at the slow corner for setup and the fast corner for hold, with placement
+parasitics and ideal clocks unless the stage says otherwise. Overflow is the
+global router's; DRC is the router's count after detailed routing. A dash
+means that the stage did not reach that figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 9 9 9 9 8 6 12 20
+
+   * - Run
+     - Stage reached
+     - Commit
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - Tile, 16 bins
+     - Placement
+     - none (1)
+     - +12.8
+     - 0.0
+     - -6.5
+     - \-
+     - \-
+     - 150.66 x 75.33 um
+     - `Tile sizing run <tile_sizing.rst>`_
+   * - Tile, 12 bins
+     - Placement
+     - 259176f
+     - +9.9
+     - 0.0
+     - -5.4
+     - \-
+     - \-
+     - 132.30 x 66.15 um
+     - `Tile placement run <tile_placement.rst>`_
+   * - Top, first full placement
+     - Placement
+     - 259176f (2)
+     - -134.7
+     - -1955.1
+     - -7.9
+     - 0 (3)
+     - \-
+     - 604.80 x 193.05 um
+     - `Top placement run <top_placement.rst>`_
+   * - Top, ready paths and scan_en fixed
+     - Placement
+     - 20c4bfb
+     - +5.7
+     - 0.0
+     - -14.2
+     - \-
+     - \-
+     - 604.80 x 193.05 um
+     - `Top placement run <top_placement.rst>`_
+
+(1) The tile's RTL before its first commit, with ``TILE_BIN_COLS = 4``.
+(2) The RTL of that commit, with the write master before its ready paths
+    were restructured (commit dd8d874).
+(3) A trial global route on the placed database.
