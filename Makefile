@@ -46,9 +46,12 @@ SIGNOFF_CORES ?= 4
 TILE_RESULTS   = build/vsw_tile/results/asap7/vsw_tile/base
 TOP_RESULTS    = build/vsw_top/results/asap7/vsw_top/base
 
-.PHONY: test test-model test-docs test-bench early check-floorplan
+.PHONY: test test-model test-docs test-checks test-bench early check-floorplan
 
-test: test-model test-docs test-bench
+test: test-model test-docs test-checks test-bench
+
+# The project's own checks that need only the RTL, each with its bad input
+test-checks: check-latency check-latency-selftest check-reset check-reset-selftest
 
 test-model:
 	python3 model/selftest.py
@@ -88,3 +91,5 @@ check-floorplan: tile-place top-pins
 	FLOORPLAN_LEVEL=vsw_top FLOORPLAN_ODB=$(TOP_RESULTS)/3_2_place_iop.odb \
 	  FLOORPLAN_CONFIG=flow/vsw_top/config.mk \
 	  openroad -python -exit scripts/check_floorplan.py
+
+include scripts/checks.mk

@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_reset.py   Four-state reset simulation of the control outputs
+# ============================================================================
+
+import argparse
+import glob
+import os
+import re
+import subprocess
+import sys
+
+OUTPUT_COUNT = 10
+TIME_LIMIT_S = 60
+
+
+def fail(text):
+    print(f"RESET FAIL: {text}")
+    sys.exit(1)
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--rtl", default="rtl")
+parser.add_argument("--out", default="build/checks/reset")
+args = parser.parse_args()
+
+os.makedirs(args.out, exist_ok=True)
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+
+# Icarus starts every variable at X, which is the point of this simulation
+package = os.path.join(args.rtl, "vsw_pkg.sv")
+sources = [package] + sorted(path for path in glob.glob(os.path.join(args.rtl, "*.sv")) if path != package)
+sources += sorted(glob.glob("tb/models/*.sv"))
+sources += ["tests/models/ICGx2_ASAP7_75t_L.v", "tests/reset/vsw_reset_tb.sv"]
+for path in sources:
+    if not os.path.exists(path):
+        fail(f"missing {path}")
+
+image = os.path.join(args.out, "reset.vvp")
+build_log = os.path.join(args.out, "build.log")
+with open(build_log, "w") as log:
+    built = subprocess.run(["iverilog", "-g2012", "-o", image, "-s", "vsw_reset_tb"] + sources,
+                           stdout=log, stderr=subprocess.STDOUT)
+if built.returncode != 0:
+    fail(f"the testbench does not build, see {build_log}")
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+
+run_log = os.path.join(args.out, "run.log")
+try:
+    run = subprocess.run(["vvp", "-n", image], capture_output=True, text=True, timeout=TIME_LIMIT_S)
+except subprocess.TimeoutExpired:
+    fail(f"the simulation ran past {TIME_LIMIT_S} s")
+with open(run_log, "w") as log:
+    log.write(run.stdout)
+    log.write(run.stderr)
+
+# ----------------------------------------------------------------------------
+# Judge
+# ----------------------------------------------------------------------------
+
+output_pattern = re.compile(r"^RESET output (\S+) cleared_after (\d+) unknown_before (\d+) unknown (\d+) "
+                            r"first_unknown (\d+) high_in_reset (\d+) first_high (\d+)$")
+outputs = []
+problems = []
+finished = False
+for line in run.stdout.splitlines():
+    match = output_pattern.match(line)
+    if match:
+        outputs.append([match.group(1)] + [int(field) for field in match.groups()[1:]])
+    elif line.startswith("RESET ERROR"):
+        problems.append(line[len("RESET ERROR "):])
+    elif line.startswith("RESET END"):
+        finished = True
+    elif line.startswith("ERROR"):
+        problems.append(line)
+
+print(f"{'Output':<16}{'Cleared after':>14}{'Unknown cycles':>16}{'High in reset':>15}")
+misses = []
+for name, cleared, before, unknown, first_unknown, high, first_high in outputs:
+    print(f"{name:<16}{cleared:>14}{unknown:>16}{high:>15}")
+    if unknown:
+        misses.append(f"{name} unknown in {unknown} cycles from edge {first_unknown}")
+    if high:
+        misses.append(f"{name} not low in reset from edge {first_high}")
+
+for problem in problems:
+    print(f"error: {problem}")
+for miss in misses:
+    print(f"miss: {miss}")
+if not finished:
+    fail(f"the simulation did not finish, see {run_log}")
+if problems:
+    fail(f"{len(problems)} errors in the run, see {run_log}")
+if len(outputs) != OUTPUT_COUNT:
+    fail(f"{len(outputs)} outputs reported, {OUTPUT_COUNT} expected")
+if not any(output[2] for output in outputs):
+    fail("no output was unknown before reset, so the simulation did not start from X")
+if misses:
+    fail(f"{len(misses)} misses on {OUTPUT_COUNT} control outputs")
+print(f"RESET PASS: {OUTPUT_COUNT} control outputs low in reset and known after it")

@@ -1,0 +1,83 @@
+# ============================================================================
+# checks.mk   Word latency, reset and SLVT checks with their tests
+# ============================================================================
+
+CHECKS_OUT     = build/checks
+SLVT_TILE_ODB  = build/vsw_tile/results/asap7/vsw_tile/base/3_place.odb
+SLVT_TOP_ODB   = build/vsw_top/results/asap7/vsw_top/base/3_place.odb
+
+.PHONY: checks check-latency check-latency-selftest check-reset check-reset-selftest \
+        check-slvt check-slvt-selftest
+
+checks: check-latency check-latency-selftest check-reset check-reset-selftest \
+        check-slvt check-slvt-selftest
+
+# ----------------------------------------------------------------------------
+# Word latency
+# ----------------------------------------------------------------------------
+
+check-latency:
+	python3 scripts/check_latency.py --out $(CHECKS_OUT)/latency
+
+# A copy of the RTL with five more stages in the merge path must fail
+check-latency-selftest:
+	rm -rf $(CHECKS_OUT)/latency_selftest
+	mkdir -p $(CHECKS_OUT)/latency_selftest
+	cp -r rtl $(CHECKS_OUT)/latency_selftest/rtl
+	patch -s -d $(CHECKS_OUT)/latency_selftest -p1 < tests/latency/merge_extra_stages.patch
+	-python3 scripts/check_latency.py --rtl $(CHECKS_OUT)/latency_selftest/rtl \
+	  --out $(CHECKS_OUT)/latency_selftest > $(CHECKS_OUT)/latency_selftest/check.log 2>&1
+	@cat $(CHECKS_OUT)/latency_selftest/check.log
+	@if grep -q "^LATENCY FAIL: worst" $(CHECKS_OUT)/latency_selftest/check.log; then \
+	  echo "LATENCY SELFTEST PASS: a merge path five stages longer is rejected"; \
+	else \
+	  echo "LATENCY SELFTEST FAIL: a merge path five stages longer is not rejected on its latency"; \
+	  exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+
+check-reset:
+	python3 scripts/check_reset.py --out $(CHECKS_OUT)/reset
+
+# A copy of the RTL whose m_axi_awvalid flop has no reset must fail
+check-reset-selftest:
+	rm -rf $(CHECKS_OUT)/reset_selftest
+	mkdir -p $(CHECKS_OUT)/reset_selftest
+	cp -r rtl $(CHECKS_OUT)/reset_selftest/rtl
+	patch -s -d $(CHECKS_OUT)/reset_selftest -p1 < tests/reset/awvalid_no_reset.patch
+	-python3 scripts/check_reset.py --rtl $(CHECKS_OUT)/reset_selftest/rtl \
+	  --out $(CHECKS_OUT)/reset_selftest > $(CHECKS_OUT)/reset_selftest/check.log 2>&1
+	@cat $(CHECKS_OUT)/reset_selftest/check.log
+	@if grep -q "^miss: m_axi_awvalid unknown" $(CHECKS_OUT)/reset_selftest/check.log \
+	    && grep -q "^RESET FAIL" $(CHECKS_OUT)/reset_selftest/check.log; then \
+	  echo "RESET SELFTEST PASS: m_axi_awvalid without reset is rejected"; \
+	else \
+	  echo "RESET SELFTEST FAIL: m_axi_awvalid without reset is not rejected"; \
+	  exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+
+check-slvt:
+	openroad -python -exit scripts/check_slvt.py --tile $(SLVT_TILE_ODB) --top $(SLVT_TOP_ODB)
+
+# A tile with half its cells swapped to SLVT must fail
+check-slvt-selftest:
+	rm -rf $(CHECKS_OUT)/slvt_selftest
+	mkdir -p $(CHECKS_OUT)/slvt_selftest
+	openroad -python -exit scripts/check_slvt_swap.py --tile $(SLVT_TILE_ODB) \
+	  --out $(CHECKS_OUT)/slvt_selftest/vsw_tile_swapped.odb
+	-openroad -python -exit scripts/check_slvt.py --tile $(CHECKS_OUT)/slvt_selftest/vsw_tile_swapped.odb \
+	  --top $(SLVT_TOP_ODB) > $(CHECKS_OUT)/slvt_selftest/check.log 2>&1
+	@cat $(CHECKS_OUT)/slvt_selftest/check.log
+	@if grep -q "^SLVT FAIL: vsw_tile" $(CHECKS_OUT)/slvt_selftest/check.log; then \
+	  echo "SLVT SELFTEST PASS: a tile with half its cells on SLVT is rejected"; \
+	else \
+	  echo "SLVT SELFTEST FAIL: a tile with half its cells on SLVT is not rejected"; \
+	  exit 1; \
+	fi
