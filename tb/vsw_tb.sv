@@ -26,6 +26,8 @@ module vsw_tb;
   localparam int     STEADY_SKIP     = 200;
   localparam int     MAX_FAILURES    = 20;
   localparam int     WORD_SPACING    = 11;
+  localparam int     DRAIN_AHEAD     = 6;
+  localparam int     DRAIN_RUN       = NUM_BINS - 1;
   localparam longint NEVER           = 64'h7fff_ffff_ffff_ffff;
 
   localparam logic [11:0] REG_ID         = 12'h000;
@@ -469,14 +471,20 @@ module vsw_tb;
   longint beats_begin      = 0;
   longint beats_end        = 0;
 
+  // prim_ready may still be high at the edge after the one that samples rst_n low
+  longint last_reset_edge = -10;
+
   always @(posedge clk) begin
+    if (!rst_n) begin
+      last_reset_edge = cycle;
+    end
     if (steady_begin >= 0 && !pass_end_taken && prim_valid && !prim_ready && rst_n) begin
       link_stalls++;
       if (first_stall < 0) begin
         first_stall = cycle;
       end
     end
-    if (rst_n && prim_ready && (pass_start_cycle == NEVER || pass_end_taken)) begin
+    if (rst_n && prim_ready && cycle > last_reset_edge + 1 && (pass_start_cycle == NEVER || pass_end_taken)) begin
       fail($sformatf("prim_ready high while the link must be closed (%s)",
                      pass_end_taken ? "after the pass_end transfer" : "no START since the last pass or reset"));
     end
@@ -806,38 +814,74 @@ module vsw_tb;
     return REG_PTR + 12'(8 * bin + 4);
   endfunction
 
-  // Every bin gets its own 8 KB window, placed by a permutation and offset in its low bits,
-  // and starts from a nonzero line count for some bins.
+  // Every bin's stream gets its own 8 KB window, placed by a permutation and offset in its
+  // low bits, in a region that moves over the 40-bit address space from pass to pass.
   function automatic logic [39:0] region_base(input int region);
-    return 40'h21_8000_0000 + 40'(region % 8) * 40'h0f_0100_0000;
+    case (region % 8)
+      0:       return 40'h21_8000_0000;
+      1:       return 40'hf6_4000_0000;
+      2:       return 40'h8b_2000_0000;
+      3:       return 40'hc4_a000_0000;
+      4:       return 40'h57_6000_0000;
+      5:       return 40'he9_e000_0000;
+      6:       return 40'h3d_0000_0000;
+      default: return 40'hfe_8000_0000;
+    endcase
   endfunction
 
   function automatic int window_slot(input int bin, input int region);
     return (bin * 37 + region * 11) % NUM_BINS;
   endfunction
 
-  function automatic logic [39:0] bin_base(input int bin, input int region);
+  function automatic logic [39:0] stream_window(input int bin, input int region);
     int offset;
     offset = (bin % 3) * 'h400 + (bin % 8) * 'h20;
     return region_base(region) + 40'(window_slot(bin, region)) * 40'h2000 + 40'(offset);
   endfunction
 
-  function automatic int first_count(input int bin, input int region);
-    return (bin + 3 * region) % 5;
+  // One bin in three starts just below a carry of the 24-bit line count, so that the pass
+  // carries into that bit (the highest ends at 0xFFFFFF), one in three at a scattered
+  // count and the rest at a small one. The base is set back by the count, so that the
+  // stream still starts in the bin's window.
+  function automatic int first_count(input int bin, input int region, input int lines);
+    int          carry_bit;
+    logic [31:0] scattered;
+    case (bin % 3)
+      0: begin
+        carry_bit = 1 + (bin / 3 + 7 * region) % 24;
+        if (carry_bit == 24) begin
+          return 'hff_ffff - lines;
+        end
+        return (1 << carry_bit) - ((lines >= 2) ? 2 : 1);
+      end
+      1: begin
+        scattered = 32'(bin * 40503 + region * 9973) * 32'h9e37_79b1;
+        return (int'(scattered[31:8]) > 'hff_ffff - lines) ? 'hff_ffff - lines : int'(scattered[31:8]);
+      end
+      default: begin
+        return (bin + 3 * region) % 5;
+      end
+    endcase
   endfunction
 
   logic [39:0] table_base  [NUM_BINS];
   int          table_first [NUM_BINS];
   int          table_lines [NUM_BINS];
 
-  task automatic program_table(input int region);
+  // Later passes may continue from the counts, so the lines of all of them are left room
+  task automatic program_table(input int region, input int pass);
     logic [39:0] base;
     logic [23:0] count;
+    int          lines;
 
     u_fabric.window_open = 0;
     for (int b = 0; b < NUM_BINS; b++) begin
-      base  = bin_base(b, region);
-      count = 24'(first_count(b, region));
+      lines = 0;
+      for (int p = pass; p < pass_count; p++) begin
+        lines += expect_lines[p][b];
+      end
+      count = 24'(first_count(b, region, lines));
+      base  = stream_window(b, region) - {11'd0, count, 5'd0};
       write_check(ptr_base_address(b), {base[31:5], 5'b0}, 4'hf, OKAY, $sformatf("PTR_BASE(%0d)", b));
       write_check(ptr_ctrl_address(b), {count, base[39:32]}, 4'hf, OKAY, $sformatf("PTR_CTRL(%0d)", b));
       table_base[b]  = base;
@@ -1223,6 +1267,42 @@ module vsw_tb;
   endfunction
 
   // ==========================================================================
+  // Drain order
+  // ==========================================================================
+
+  // The drain takes the lowest-numbered bin above the last one it took that has a line
+  // waiting, and wraps to the lowest. While every bin has a line waiting, bursts therefore
+  // follow consecutive bins. Up to DRAIN_AHEAD bursts after the release carry lines taken
+  // before the last line was complete.
+  function automatic void check_drain_order(input int mark);
+    int    count;
+    int    start;
+    string seen;
+
+    count = u_fabric.aw_bins.size() - mark;
+    start = -1;
+    for (int i0 = 0; i0 <= DRAIN_AHEAD && start < 0; i0++) begin
+      start = i0;
+      for (int i = i0; i < i0 + DRAIN_RUN; i++) begin
+        if (i + 1 >= count || u_fabric.aw_bins[mark + i + 1] != (u_fabric.aw_bins[mark + i] + 1) % NUM_BINS) begin
+          start = -1;
+          break;
+        end
+      end
+    end
+    if (start < 0) begin
+      seen = "";
+      for (int i = 0; i < count && i < 32; i++) begin
+        seen = {seen, $sformatf(" %0d", u_fabric.aw_bins[mark + i])};
+      end
+      fail($sformatf("bursts after the release do not take %0d consecutive bins within the first %0d: bins%s",
+                     DRAIN_RUN + 1, DRAIN_AHEAD + DRAIN_RUN + 1, seen));
+    end else begin
+      $display("bench: drain order: %0d consecutive bins from burst %0d after the release", DRAIN_RUN + 1, start);
+    end
+  endfunction
+
+  // ==========================================================================
   // Steady window
   // ==========================================================================
 
@@ -1280,9 +1360,13 @@ module vsw_tb;
     read_check(REG_ID, ID_VALUE, OKAY, "ID right after reset");
   endtask
 
-  // Withdraws the link one cycle ahead so that prim_valid is already low on the first reset edge,
-  // then releases rst_n so that the reset ends on a cfg_clk edge.
+  // Starts the reset in the cfg_clk phase that makes it end on a cfg_clk edge after hold
+  // cycles, and withdraws the link one cycle ahead so that prim_valid is already low on the
+  // first reset edge.
   task automatic core_reset(input int hold, input int restart_entry);
+    while (cfg_clk == 1'(hold % 2)) begin
+      @(negedge clk);
+    end
     link_until = cycle + 1;
     @(negedge clk);
     rst_n = 1'b0;
@@ -1318,7 +1402,7 @@ module vsw_tb;
   task automatic plain_pass(input int pass, input int region, input bit irq_enable, input bit reprogram);
     logic [31:0] status;
     if (reprogram) begin
-      program_table(region);
+      program_table(region, pass);
     end else begin
       continue_table();
     end
@@ -1353,12 +1437,49 @@ module vsw_tb;
     end
   endtask
 
+  // Drains lines for the round-robin check. The fabric takes nothing from START until the
+  // link has been refused for 64 cycles, when every bin has a line waiting in the case's
+  // last pass.
+  task automatic held_pass(input int pass, input int region);
+    logic [31:0] status;
+    longint      limit;
+    int          mark;
+
+    program_table(region, pass);
+    write_config(config_word(pass_bin_size[pass], 0));
+    u_fabric.hold_all = 1;
+    start_pass(pass, CMD_START);
+    limit = cycle + longint'(DONE_TIMEOUT);
+    while (!(accepted > 0 && cycle - last_prim_cycle >= 64) && cycle < limit) begin
+      @(negedge clk);
+    end
+    mark = u_fabric.aw_bins.size();
+    $display("bench: fabric released at cycle %0d, %0d primitives accepted, %0d bursts before", cycle, accepted, mark);
+
+    // Responses then lag long enough for the write master to reach its limit of open bursts
+    u_fabric.max_outstanding = 0;
+    u_fabric.b_delay_min     = 250;
+    u_fabric.b_delay_max     = 300;
+    u_fabric.hold_all        = 0;
+    wait_done(0, status);
+    check_pass(pass);
+    check_drain_order(mark);
+    if (u_fabric.max_outstanding < 64) begin
+      fail($sformatf("pass %0d: at most %0d bursts were open, the limit of 64 was not reached", pass,
+                     u_fabric.max_outstanding));
+    end
+  endtask
+
   task automatic run_axi_stress();
     fabric_profile(60, 55, 600, 150, 0, 128, 4);
     for (int p = 0; p < pass_count; p++) begin
-      u_fabric.forced_errors     = (p == 0) ? 1 : 0;
+      u_fabric.forced_errors     = (p == 0 || p == pass_count - 1) ? 1 : 0;
       u_fabric.forced_bid_errors = (p == 0) ? 1 : 0;
-      plain_pass(p, p, 0, p == 0);
+      if (p == pass_count - 1) begin
+        held_pass(p, p);
+      end else begin
+        plain_pass(p, p, 0, p == 0);
+      end
       if (u_fabric.error_responses - error_mark > 0) begin
         read_check(REG_STATUS, 32'h6, OKAY, "ERROR read twice");
         write_check(REG_COMMAND, CMD_CLEAR_DONE, 4'hf, OKAY, "CLEAR_DONE");
@@ -1373,52 +1494,68 @@ module vsw_tb;
     $display("bench: %0d error responses delivered", u_fabric.error_responses);
   endtask
 
+  // Every pass but the last is cut by a core reset, which falls among misses after every bin
+  // has coded part of a word. For all but the last cut the fabric holds the second beat of
+  // the first burst from START, so lines wait and slot queues fill, and the reset lasts ten
+  // cycles and is followed at once by a primitive and a register read. The last cut, just
+  // before the checked pass, lasts one cycle and meets a primitive in the encoders. The port
+  // valids fall only after the second reset edge, so it waits for the write channels to go
+  // idle.
   task automatic run_core_reset();
     longint limit;
-    int     cut;
     int     last;
+    int     hold;
     int     bursts_mark;
 
     fabric_profile(100, 70, 0, 0, 20, 40, 0);
-    cut  = 0;
     if (reset_pass != 0) begin
       fail($sformatf("case %s: the reset must cut pass 0, meta.hex names pass %0d", test_name, reset_pass));
     end
     last = pass_count - 1;
 
-    // Pass cut by a core reset in mid-burst
-    program_table(0);
-    write_config(config_word(pass_bin_size[cut], 0));
-    start_pass(cut, CMD_START);
-    limit = cycle + longint'(DONE_TIMEOUT);
-    while (accepted < reset_after && !pass_end_taken && cycle < limit) begin
-      @(negedge clk);
-    end
-    u_fabric.hold_second_beat = 1;
-    while (!u_fabric.second_beat_held && cycle < limit) begin
-      @(negedge clk);
-    end
-    if (!u_fabric.second_beat_held) begin
-      fail("no burst reached its second beat before the core reset");
-    end
-    $display("bench: core reset at cycle %0d, %0d primitives accepted, %0d bursts outstanding", cycle, accepted,
-             u_fabric.outstanding);
-    core_reset(10, pass_first[last]);
+    for (int cut = 0; cut < last; cut++) begin
+      hold = (cut == last - 1) ? 1 : 10;
+      program_table(cut, cut);
+      write_config(config_word(pass_bin_size[cut], 0));
+      u_fabric.hold_second_beat = (hold > 1);
+      start_pass(cut, CMD_START);
+      limit = cycle + longint'(DONE_TIMEOUT);
+      while (accepted < reset_after && !pass_end_taken && cycle < limit) begin
+        @(negedge clk);
+      end
+      while (hold == 1 && (m_axi_awvalid || m_axi_wvalid || !u_fabric.quiet()) && !pass_end_taken &&
+             cycle < limit) begin
+        @(negedge clk);
+      end
+      if (accepted < reset_after || pass_end_taken) begin
+        fail($sformatf("pass %0d: the link passed the reset point (%0d primitives accepted, pass_end %s)", cut,
+                       accepted, pass_end_taken ? "taken" : "not taken"));
+      end
+      if (hold > 1 && !u_fabric.second_beat_held) begin
+        fail("no burst reached its second beat before the core reset");
+      end
+      $display("bench: core reset of %0d cycles at cycle %0d, %0d primitives accepted, %0d bursts outstanding",
+               hold, cycle, accepted, u_fabric.outstanding);
+      core_reset(hold, pass_first[cut + 1]);
 
-    // First cycle after the reset: a primitive is offered and a register read issued
-    bursts_mark = u_fabric.bursts;
-    read_check(REG_STATUS, 32'h0, OKAY, "STATUS right after core reset");
-    read_check(REG_CONFIG, config_value, OKAY, "CONFIG kept over core reset");
-    read_check(REG_PRIM_COUNT, 32'h0, OKAY, "PRIM_COUNT after core reset");
-    read_check(REG_LINE_COUNT, 32'h0, OKAY, "LINE_COUNT after core reset");
-    repeat (200) @(negedge clk);
-    read_check(REG_STATUS, 32'h0, OKAY, "STATUS 200 cycles after core reset");
-    if (accepted != 0 || u_fabric.bursts != bursts_mark) begin
-      fail($sformatf("after core reset without START: %0d primitives accepted, %0d bursts", accepted,
-                     u_fabric.bursts - bursts_mark));
+      // An access this close to a one-cycle reset has no defined effect on the core
+      bursts_mark = u_fabric.bursts;
+      if (hold == 1) begin
+        repeat (8) @(negedge clk);
+      end
+      read_check(REG_STATUS, 32'h0, OKAY, "STATUS right after core reset");
+      read_check(REG_CONFIG, config_value, OKAY, "CONFIG kept over core reset");
+      read_check(REG_PRIM_COUNT, 32'h0, OKAY, "PRIM_COUNT after core reset");
+      read_check(REG_LINE_COUNT, 32'h0, OKAY, "LINE_COUNT after core reset");
+      repeat (200) @(negedge clk);
+      read_check(REG_STATUS, 32'h0, OKAY, "STATUS 200 cycles after core reset");
+      if (accepted != 0 || u_fabric.bursts != bursts_mark) begin
+        fail($sformatf("after core reset without START: %0d primitives accepted, %0d bursts", accepted,
+                       u_fabric.bursts - bursts_mark));
+      end
     end
 
-    // Full pass after the reset
+    // Full pass after the resets
     open_pass(last);
     plain_pass(last, 1, 0, 1);
   endtask
@@ -1434,7 +1571,7 @@ module vsw_tb;
       fail($sformatf("case %s: the reset must cut pass 0, meta.hex names pass %0d", test_name, reset_pass));
     end
     u_fabric.forced_errors = 1;
-    program_table(0);
+    program_table(0, cut);
     write_config(config_word(pass_bin_size[cut], 1));
 
     // Every command toggle is left at one before the reset
@@ -1546,7 +1683,7 @@ module vsw_tb;
 
       register_sweep(32'h0, prims_value, lines_value);
 
-      program_table(phase);
+      program_table(phase, pass);
       write_config(config_word(pass_bin_size[pass], phase == 1));
       u_fabric.forced_errors = 1;
       start_pass(pass, (phase == 1) ? (CMD_START | CMD_CLEAR_DONE) : CMD_START);

@@ -32,6 +32,7 @@ module vsw_tb_axi_mem (
 
   localparam int LINES_PER_BIN = 128;
   localparam int WINDOW_SHIFT  = 13;
+  localparam int MAX_OPEN      = 64;
 
   // ==========================================================================
   // Control, set by the testbench
@@ -47,6 +48,7 @@ module vsw_tb_axi_mem (
   int          forced_errors    = 0;
   int          forced_bid_errors = 0;
   bit          hold_second_beat = 0;
+  bit          hold_all         = 0;
 
   // Address decoding of the bases the testbench programmed
   bit          window_open      = 0;
@@ -64,6 +66,7 @@ module vsw_tb_axi_mem (
   int           line_writes [NUM_BINS * LINES_PER_BIN];
   longint       line_cycle  [NUM_BINS * LINES_PER_BIN];
   int           bin_lines   [NUM_BINS];
+  int           aw_bins     [$];
 
   int     bursts            = 0;
   longint w_beats           = 0;
@@ -145,6 +148,17 @@ module vsw_tb_axi_mem (
     for (int b = 0; b < NUM_BINS; b++) begin
       bin_lines[b] = 0;
     end
+    aw_bins.delete();
+  endfunction
+
+  // Bin of the window an address falls in, or -1
+  function automatic int window_bin(input logic [39:0] address);
+    longint slot;
+    if (!window_open || address < region_base) begin
+      return -1;
+    end
+    slot = longint'(address - region_base) >>> WINDOW_SHIFT;
+    return (slot < longint'(NUM_BINS)) ? slot_bin[int'(slot)] : -1;
   endfunction
 
   function automatic bit quiet();
@@ -321,9 +335,13 @@ module vsw_tb_axi_mem (
           fail($sformatf("AW address 0x%010h is not 32-byte aligned", m_axi_awaddr));
         end
         aw_queue.push_back(m_axi_awaddr);
+        aw_bins.push_back(window_bin(m_axi_awaddr));
         outstanding++;
         if (outstanding > max_outstanding) begin
           max_outstanding = outstanding;
+        end
+        if (outstanding > MAX_OPEN) begin
+          fail($sformatf("%0d bursts open, at most %0d allowed", outstanding, MAX_OPEN));
         end
       end
 
@@ -387,6 +405,10 @@ module vsw_tb_axi_mem (
       wready_next  = !stalled && (w_ready_percent >= 100 || $urandom_range(99) < w_ready_percent);
       if (hold_second_beat && w_beat == 1) begin
         wready_next = 1'b0;
+      end
+      if (hold_all) begin
+        awready_next = 1'b0;
+        wready_next  = 1'b0;
       end
     end
 
