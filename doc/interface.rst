@@ -174,7 +174,13 @@ short of the 128 cycles that the architecture plan asked for. With a round trip
 of T cycles above 126, the master sends 128 beats every T + 2 cycles.
 
 Lines of one bin are written in address order. Lines of different bins are
-written in the order in which they are drained, and that order is free.
+written in the order in which they are drained. The drain serves complete
+lines in rotating bin order: after a line of bin b it takes the lowest bin
+above b that has a complete line, or, if there is none, the lowest bin that
+has one, starting from bin 0 after a core reset. While every bin has a line
+waiting, consecutive bursts therefore carry consecutive bins (bin 95 is
+followed by bin 0), after at most the three lines that the write master
+already holds.
 
 4.4 Responses
 -------------
@@ -461,10 +467,10 @@ below with their outcome.
 +----------------------------+------------------------------------------------------+
 | A line completing while    | The drain takes pending lines in rotating bin order, |
 | others wait for AXI        | and the write master sends them in the order in      |
-|                            | which they are drained. Each bin has at most one     |
-|                            | line waiting, and its next words wait in its slot    |
-|                            | queue. The link is held only if a slot queue fills.  |
-|                            | The order between bins is free.                      |
+|                            | which they are drained (section 4.3). Each bin has   |
+|                            | at most one line waiting, and its next words wait in |
+|                            | its slot queue. The link is held only if a slot      |
+|                            | queue fills.                                         |
 +----------------------------+------------------------------------------------------+
 | Pointer-table access       | SLVERR, no change and read data 0. The pass is not   |
 | during a pass              | disturbed.                                           |
@@ -534,4 +540,13 @@ The block relies on the following integration rules.
 7. The setup unit ends every pass with a ``pass_end`` transfer.
 8. Software programs the pointer table and CONFIG while no pass runs, keeps each
    stream within the 40-bit address space and 2^24 lines, and programs the table
-   again after a core reset that interrupted a pass.
+   again after a core reset that interrupted a pass. A line count never wraps:
+   the count plus the lines of every pass that continues from the entry stays at
+   or below 0xFFFFFF, and every line address stays below 2^40.
+9. ``rst_n`` is held low for at least two cycles while ``m_axi_awvalid`` or
+   ``m_axi_wvalid`` is high. The write valids fall only after e + 1, so a fabric
+   reset for one cycle with ``rst_n`` would leave reset while a valid is still
+   presented. A single low cycle is allowed while both write valids are low.
+10. A primitive offered at edge e + 1 of a core reset is accepted and lost with
+    the pass, since ``prim_ready`` falls only after e + 1. The setup unit, in
+    the core reset domain, offers none then.

@@ -911,25 +911,32 @@ workload       Sustained workload of adjacent triangles of mixed sizes, coded at
                offered every cycle. It alone prints ``FIGURE prims_per_cycle``
                and ``FIGURE coded_bits_per_bin`` over its steady window.
 virus          Power workload with every field random every cycle, every bin
-               active in every primitive, hits and short misses (runs of 0 to 2)
-               per bin, coded at 0.90 to 0.98 bits per bin per primitive, about
-               2000 primitives at full rate
+               active, random hits with miss runs of up to 6 per bin so that
+               codes and words vary, coded at 0.90 to 0.98 bits per bin per
+               primitive, about 2000 primitives at full rate
 pass_end       Bins holding 0, 1, 7, 8 and 9 words at ``pass_end``, ``pass_end``
                right after a primitive that completes a word in every bin, a bin
                whose last hits fill a word exactly followed by 10 misses, a bin
                with 31 hits then misses, and the next pass's first primitive
                offered right after the ``pass_end`` transfer
-lockstep       One-bin boxes that bring every bin to the same line position, then
+lockstep       Column and row boxes that bring every bin to the same line
+               position, fill and run, then
                primitives covering every bin at about 0.99 bits per bin per
                primitive, with the accepted rate checked
-dense          1.5 bits per bin per primitive (miss-hit pairs) with an escape at
-               fill 31 and every bin of a tile aimed at one bank
+dense          1.5 bits per bin per primitive (miss-hit pairs) with every bin
+               aimed at one bank, an escape at fill 31 in every bin and every
+               tile's slot queues kept backed up
 axi_stress     Random AW and W back-pressure, B responses delayed up to 128
-               cycles, some SLVERR responses, ERROR sticky until CLEAR_ERROR
+               cycles, some SLVERR responses, ERROR sticky until CLEAR_ERROR,
+               edge sums at and next to zero, and a held pass with B delayed
+               250 to 300 cycles that checks the drain's rotating order and
+               the limit of 64 open bursts
 core_reset     ``rst_n`` alone in mid-burst and mid-pass with the fabric model
-               reset too, valids low in reset, a primitive and an AXI4-Lite
-               access in the first cycle after reset, an odd number of STARTs
-               before the reset, then a full pass
+               reset too (once for ten cycles while every bin holds a pending
+               run, a partial word and queued words, once for one cycle with
+               the write channels idle), valids low in reset, a primitive and
+               an AXI4-Lite access in the first cycle after reset, an odd
+               number of STARTs before the reset, then a full pass
 cfg_reset      ``cfg_rst_n`` alone in mid-pass, the pass completing exactly with
                DONE read after, an AXI4-Lite access in the first cycle after the
                reset, no spurious command
@@ -937,7 +944,9 @@ registers      Every register on both ``cfg_clk`` phases, write strobes,
                unmapped and read-only addresses, START while busy, pointer-table
                access during and between passes, ``irq`` with IRQ_EN
 back_to_back   Three passes with different bin sizes, bases reprogrammed and line
-               counts read between passes
+               counts read between passes, line counts starting at carry
+               boundaries of the 24-bit count, edge sums at and next to zero,
+               and an escape in every bin
 =============  ==================================================================
 
 The workload must give at least 1.0 primitives per cycle and a coded density of
