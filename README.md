@@ -13,9 +13,16 @@ built in ASAP7 for 1.1 GHz as a top level with eight hardened copies of one
 ![Placed top level](runs/img/vsw_top_placed.png)
 
 **Status: not signed off.** The RTL, testbench, model and constraints are in
-place and both levels are placed at full size. Clock trees, scan stitching,
-routing, GDS and the full `signoff run` are not done yet; the open items are
-listed in `signoff/pending`, `tb/pending` and below.
+place, the bench passes at both levels with the mutation check, and both
+levels are placed at full size within the timing target. Clock trees, scan
+stitching, routing, GDS, the hand-off views, the IR-drop analysis and the
+full `signoff run` have not been run yet. The project's own open items are
+listed in `signoff/pending`:
+
+- the write master keeps full rate for a B round trip of up to 126 cycles,
+  against the 128 cycles of the plan (0.985 beats per cycle at 128);
+- the virus toggle-rate comparison, the scan flush and flat timing across
+  the hierarchy have not run.
 
 ## Targets
 
@@ -28,15 +35,16 @@ the run that gave it and the commit it was run on.
 | Setup and hold at SS and FF, extracted, 5% OCV | slack >= 0 in every mode | not run | |
 | Throughput, sustained workload | >= 1.0 primitives per cycle | 1.0000 | bench `test=workload`, 259176f |
 | Coded density, sustained workload | 0.75 to 0.999 bits per bin per primitive | 0.9489 | bench `test=workload`, 259176f |
-| Word latency without contention | <= 16 cycles | 12 cycles by the pipeline (own script not yet written) | |
+| Word latency without contention | <= 16 cycles | 12 cycles, one word in each tile | `make check-latency`, 54cdd9b |
 | Tile cells | <= 52,000 (planned 26,000) | 33,220 after synthesis | tile sizing run, 259176f |
 | Top cells (own logic) | <= 28,000 (planned 14,000) | 16,707 after synthesis, 13 macros included | top placement run, 20c4bfb |
-| SLVT share | <= 32% of cells | tile 10.0%, top 2.8% (placed) | tile and top placement runs |
+| SLVT share | <= 32% of cells | tile 9.97%, top 2.75%, all levels 9.48% (placed) | `make check-slvt` on the placement runs, 54cdd9b |
 | Tile outline | 2:1 at 58% starting utilization | 132.30 x 66.15 um, 58.1% | tile placement run, 259176f |
 | Top channels, keep-out, pin sides | <= 10 um, 40 x 40 um, link west, AXI4 east, AXI4-Lite north | met (floorplan check) | `make check-floorplan`, 6106b1a |
 | Static IR drop at virus power | tile <= 0.4%, top <= 2.0% | not run | |
 | Virus toggle rate | >= 1.5 x workload per flop | not measured | |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 76.7% and 85% | `signoff --only mutants`, 259176f |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95%; tile 93.3% and 95% | `signoff --only mutants`, top 1554568, tile 20c4bfb |
+| Control outputs after reset, four-state | no X or Z | none | `make check-reset`, 54cdd9b |
 
 ## Tools
 
