@@ -93,3 +93,4 @@ check-floorplan: tile-place top-pins
 	  openroad -python -exit scripts/check_floorplan.py
 
 include scripts/checks.mk
+include scripts/toggle.mk
