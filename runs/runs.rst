@@ -63,6 +63,9 @@ means that the stage did not reach that figure.
      - 604.80 x 193.05 um
      - `Top placement run <top_placement.rst>`_
 
+The function runs that decided something are recorded in
+`Mutation runs <mutants.rst>`_ and `Virus toggle run <virus_toggle.rst>`_.
+
 (1) The tile's RTL before its first commit, with ``TILE_BIN_COLS = 4``.
 (2) The RTL of that commit, with the write master before its ready paths
     were restructured (commit dd8d874).
