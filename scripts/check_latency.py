@@ -4,15 +4,15 @@
 # ============================================================================
 
 import argparse
-import glob
 import os
 import re
-import subprocess
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from icarus_harness import run_harness  # noqa: E402
 
 LIMIT_CYCLES = 16
 EXPECTED_WORDS = 8
-TIME_LIMIT_S = 60
 
 
 def fail(text):
@@ -26,41 +26,7 @@ parser.add_argument("--out", default="build/checks/latency")
 parser.add_argument("--limit", type=int, default=LIMIT_CYCLES)
 args = parser.parse_args()
 
-os.makedirs(args.out, exist_ok=True)
-
-# ----------------------------------------------------------------------------
-# Build
-# ----------------------------------------------------------------------------
-
-# The package goes first because every module imports it
-package = os.path.join(args.rtl, "vsw_pkg.sv")
-sources = [package] + sorted(path for path in glob.glob(os.path.join(args.rtl, "*.sv")) if path != package)
-sources += sorted(glob.glob("tb/models/*.sv"))
-sources += ["tests/models/ICGx2_ASAP7_75t_L.v", "tests/latency/vsw_latency_tb.sv"]
-for path in sources:
-    if not os.path.exists(path):
-        fail(f"missing {path}")
-
-image = os.path.join(args.out, "latency.vvp")
-build_log = os.path.join(args.out, "build.log")
-with open(build_log, "w") as log:
-    built = subprocess.run(["iverilog", "-g2012", "-o", image, "-s", "vsw_latency_tb"] + sources,
-                           stdout=log, stderr=subprocess.STDOUT)
-if built.returncode != 0:
-    fail(f"the harness does not build, see {build_log}")
-
-# ----------------------------------------------------------------------------
-# Run
-# ----------------------------------------------------------------------------
-
-run_log = os.path.join(args.out, "run.log")
-try:
-    run = subprocess.run(["vvp", "-n", image], capture_output=True, text=True, timeout=TIME_LIMIT_S)
-except subprocess.TimeoutExpired:
-    fail(f"the simulation ran past {TIME_LIMIT_S} s")
-with open(run_log, "w") as log:
-    log.write(run.stdout)
-    log.write(run.stderr)
+run = run_harness(args.rtl, "tests/latency/vsw_latency_tb.sv", "vsw_latency_tb", args.out, fail)
 
 # ----------------------------------------------------------------------------
 # Judge

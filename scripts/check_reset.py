@@ -4,14 +4,14 @@
 # ============================================================================
 
 import argparse
-import glob
 import os
 import re
-import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from icarus_harness import run_harness  # noqa: E402
+
 OUTPUT_COUNT = 10
-TIME_LIMIT_S = 60
 
 
 def fail(text):
@@ -24,41 +24,7 @@ parser.add_argument("--rtl", default="rtl")
 parser.add_argument("--out", default="build/checks/reset")
 args = parser.parse_args()
 
-os.makedirs(args.out, exist_ok=True)
-
-# ----------------------------------------------------------------------------
-# Build
-# ----------------------------------------------------------------------------
-
-# Icarus starts every variable at X, which is the point of this simulation
-package = os.path.join(args.rtl, "vsw_pkg.sv")
-sources = [package] + sorted(path for path in glob.glob(os.path.join(args.rtl, "*.sv")) if path != package)
-sources += sorted(glob.glob("tb/models/*.sv"))
-sources += ["tests/models/ICGx2_ASAP7_75t_L.v", "tests/reset/vsw_reset_tb.sv"]
-for path in sources:
-    if not os.path.exists(path):
-        fail(f"missing {path}")
-
-image = os.path.join(args.out, "reset.vvp")
-build_log = os.path.join(args.out, "build.log")
-with open(build_log, "w") as log:
-    built = subprocess.run(["iverilog", "-g2012", "-o", image, "-s", "vsw_reset_tb"] + sources,
-                           stdout=log, stderr=subprocess.STDOUT)
-if built.returncode != 0:
-    fail(f"the testbench does not build, see {build_log}")
-
-# ----------------------------------------------------------------------------
-# Run
-# ----------------------------------------------------------------------------
-
-run_log = os.path.join(args.out, "run.log")
-try:
-    run = subprocess.run(["vvp", "-n", image], capture_output=True, text=True, timeout=TIME_LIMIT_S)
-except subprocess.TimeoutExpired:
-    fail(f"the simulation ran past {TIME_LIMIT_S} s")
-with open(run_log, "w") as log:
-    log.write(run.stdout)
-    log.write(run.stderr)
+run = run_harness(args.rtl, "tests/reset/vsw_reset_tb.sv", "vsw_reset_tb", args.out, fail)
 
 # ----------------------------------------------------------------------------
 # Judge
