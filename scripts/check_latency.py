@@ -27,6 +27,7 @@ parser.add_argument("--limit", type=int, default=LIMIT_CYCLES)
 args = parser.parse_args()
 
 run = run_harness(args.rtl, "tests/latency/vsw_latency_tb.sv", "vsw_latency_tb", args.out, fail)
+run_log = os.path.join(args.out, "run.log")
 
 # ----------------------------------------------------------------------------
 # Judge

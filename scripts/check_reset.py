@@ -25,6 +25,7 @@ parser.add_argument("--out", default="build/checks/reset")
 args = parser.parse_args()
 
 run = run_harness(args.rtl, "tests/reset/vsw_reset_tb.sv", "vsw_reset_tb", args.out, fail)
+run_log = os.path.join(args.out, "run.log")
 
 # ----------------------------------------------------------------------------
 # Judge
