@@ -94,3 +94,15 @@ check-floorplan: tile-place top-pins
 
 include scripts/checks.mk
 include scripts/toggle.mk
+
+# ----------------------------------------------------------------------------
+# Pictures for runs/
+# ----------------------------------------------------------------------------
+
+.PHONY: pictures
+
+pictures: tile-place top-place
+	QT_QPA_PLATFORM=offscreen ODB=$(TILE_RESULTS)/3_place.odb PNG=runs/img/vsw_tile_placed.png WIDTH=900 \
+	  openroad -exit scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen ODB=$(TOP_RESULTS)/3_place.odb PNG=runs/img/vsw_top_placed.png WIDTH=900 \
+	  openroad -exit scripts/layout_picture.tcl

@@ -3,6 +3,7 @@
 # ============================================================================
 
 # Usage: openroad -exit scripts/layout_picture.tcl with ODB, PNG and WIDTH set
+# (make pictures writes the pictures under runs/img)
 
 read_db $::env(ODB)
 
