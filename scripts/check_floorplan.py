@@ -12,7 +12,8 @@ import os
 import re
 import sys
 
-import odb
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from odb_cells import is_logic_cell, load_block  # noqa: E402
 
 # ----------------------------------------------------------------------------
 # Targets of the specification (plan, sections 7 and 8)
@@ -151,9 +152,7 @@ def check_tile(block, config, start_block):
     core = start_block.getCoreArea()
     for inst in start_block.getInsts():
         master = inst.getMaster()
-        if master.getType() in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER", "ENDCAP_PRE", "ENDCAP_POST"):
-            continue
-        if master.isPad() or master.isCover():
+        if not is_logic_cell(master):
             continue
         cell_area += master.getWidth() * master.getHeight()
     core_area = core.dx() * core.dy()
@@ -275,17 +274,11 @@ for path in (odb_path, start_path, config_path):
         sys.exit(1)
 
 
-def load(path):
-    database = odb.dbDatabase.create()
-    odb.read_db(database, path)
-    return database.getChip().getBlock()
-
-
-chip_block = load(odb_path)
+chip_block = load_block(odb_path)
 check_supplies(chip_block)
 check_macros(chip_block)
 if level == "vsw_tile":
-    check_tile(chip_block, config_path, load(start_path))
+    check_tile(chip_block, config_path, load_block(start_path))
 else:
     check_top(chip_block, config_path)
 

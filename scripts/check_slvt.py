@@ -6,15 +6,12 @@ import argparse
 import os
 import sys
 
-import odb
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from odb_cells import is_logic_cell, load_block  # noqa: E402
 
 LIMIT_PCT = 32.0
 TILE_COUNT = 8
 TILE_MASTER = "vsw_tile"
-
-# Taps, fill and decap carry no logic and are left out of the count
-PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST")
-PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
 
 
 def fail(text):
@@ -25,9 +22,7 @@ def fail(text):
 def load(path):
     if not os.path.exists(path):
         fail(f"missing {path}")
-    database = odb.dbDatabase.create()
-    odb.read_db(database, path)
-    return database.getChip().getBlock()
+    return load_block(path)
 
 
 def count(block):
@@ -39,7 +34,7 @@ def count(block):
         if master.isBlock():
             tiles += master.getName() == TILE_MASTER
             continue
-        if master.getType() in PHYSICAL_TYPES or master.getName().startswith(PHYSICAL_PREFIXES):
+        if not is_logic_cell(master):
             continue
         cells += 1
         slvt += master.getName().endswith("_SL")
