@@ -34,17 +34,28 @@ set mesh_y_offset [expr {fmod($bump_y - $mesh_pitch / 4 - $core_y + 10 * $mesh_p
 # Core grid
 # ----------------------------------------------------------------------------
 
-# Spine rows take their rails from M7 straps through via stacks. The M7
-# straps run over the whole die and also feed the tiles, whose supply pins
-# are M6 straps. Their 5.4 um pitch puts straps of both nets over every
-# SRAM. M8 and M9 form the bump mesh, which the keep-out's obstructions cut.
-# Stripe offsets count to the centre of the first VDD strap.
+# Spine rows take their rails up to M5 straps and from there through M6
+# straps to the M7 straps, as the tile does inside. A stack from the M2
+# rails straight to the 0.544 um M7 straps put a pad as wide as the strap on
+# each of M3 to M6 at every crossing, and detailed routing of the second top
+# run kept 42 spacing markers against those pads on M3 (top routing run). The
+# M5 and M6 straps are narrow and 10.8 um apart, so the spine keeps most of
+# its tracks; no rail point is more than 5.4 um from a strap of its net.
+# The M7 straps run over the core only, also over the tiles, whose supply
+# pins are M6 straps. Pins on the north and south edges stand on M5 or M7 in
+# the margin, clear of them: where the straps reached the die's edge, eight
+# pins ended beside one. Their 5.4 um pitch puts straps of both nets over
+# every SRAM. M8 and M9 form the bump mesh, which the keep-out's
+# obstructions cut. Stripe offsets count to the centre of the first VDD
+# strap.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 3.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0 \
-  -starts_with POWER -extend_to_boundary
+  -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
   -offset $mesh_y_offset -starts_with POWER -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
@@ -52,7 +63,9 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -p
 
 # Stock via arrays break the cut spacing above M6, so the cut pitch is set
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
