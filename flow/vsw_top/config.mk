@@ -151,8 +151,11 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # Rows are filled after routing with plain fillers only: decap cells placed
 # then can break spacing to the routed wires, and the static drop that is
 # signed off does not need them. The platform appends each further Vt's
-# fillers and decaps to the list, hence the override.
-override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# fillers and decaps to the list, hence the override. Each Vt in use needs
+# its own fillers, since the filler must match the implant of the rows it
+# closes (DPL-0050 on SLVTN otherwise).
+override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+                             FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
 # Final report
