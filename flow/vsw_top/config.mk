@@ -97,6 +97,14 @@ export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
+# The link's and the AXI4 master's registers are held to bands of the
+# spine at their pin edges during global placement (widths in um), and the
+# bands are lifted before legalization.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/regions.tcl
+export PRE_DETAIL_PLACE_TCL         = $(DESIGN_DIR)/regions_release.tcl
+export TOP_LINK_REGION_WIDTH        = 80
+export TOP_AXI_REGION_WIDTH         = 110
+
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pin_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan.tcl
 export POST_DETAIL_PLACE_TCL = flow/lib/connect_supplies.tcl
