@@ -112,6 +112,26 @@ means that the stage did not reach that figure.
      - 49
      - 632.45 x 200.07 um
      - `Top routing run <top_route.rst>`_, second run
+   * - Top, core grid through M5 and M6, routed tile views
+     - GDS and sign-off
+     - feacca6
+     - -132.9 (6)
+     - -2945.0 (6)
+     - -20.0 (6)
+     - 0
+     - 0
+     - 632.45 x 200.07 um
+     - `Top routing run <top_route.rst>`_, third run
+   * - Top, link and AXI4 registers in bands at their pin edges
+     - Global route
+     - none (7)
+     - -130.0 (5)
+     - -464.2 (5)
+     - -7.8 (5)
+     - 0
+     - \-
+     - 632.45 x 200.07 um
+     - `Top routing run <top_route.rst>`_, port registers held at their pin edges
 
 The function runs that decided something are recorded in
 `Mutation runs <mutants.rst>`_ and `Virus toggle run <virus_toggle.rst>`_.
@@ -125,3 +145,5 @@ The function runs that decided something are recorded in
 (5) Global-route parasitics and propagated clocks, after repair.
 (6) Sign-off's extracted parasitics, with the slow corner for setup and the
     fast corner for hold.
+(7) The flow of commit fa861de with the region hooks of commit
+    708939e given on make's command line. TNS over endpoints.

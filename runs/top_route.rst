@@ -168,3 +168,150 @@ written netlist passes:
 Chains 0 to 15 hold 3,671 or 3,672 flops. The stitch script now renames
 such a net (``scan_out_0_link`` and so on), which takes effect from the
 next top run.
+
+Third top run
+=============
+
+The third run took the top from synthesis to GDS and a full sign-off run on
+the flow of commit fa861de (``NUM_CORES`` 8), with the SLVT fillers of
+commit feacca6 added when filling first stopped on DPL-0050. Every stage read
+the views of the routed tile of the tile's second routing run.
+
+The core grid now joins the spine's M2 rails to M5 straps, and those through
+M6 straps to the M7 straps, 10.8 um apart, and the M7 straps end at the core.
+Detailed routing then converged in five passes (8,178, 901, 587, 11 and 0
+markers) in 82 minutes on 8 threads, against 49 markers left after eight
+passes and 2 h 6 min before. Nothing marked touched a supply net. Global
+routing took 14 minutes. The routed layout is shown in
+``runs/img/vsw_top_routed.png``.
+
+=====================================  ==============  ==============
+Figure                                 Second run      Third run
+=====================================  ==============  ==============
+Setup WNS after the tree               -31.1 ps        -30.3 ps
+Hold WNS after the tree, fast          +9.2 ps         +6.0 ps
+Setup WNS at global route              -89.8 ps        -78.6 ps
+Setup endpoints missed, global route   \-              140
+Hold WNS at global route               -1.5 ps         -11.3 ps
+Global route wire length               594,280 um      589,736 um
+Detailed routing markers at the end    49 (stopped)    0
+Standard cells after routing           \-              23,941
+=====================================  ==============  ==============
+
+The flow's final report on the extracted parasitics reads setup -54.7 ps
+(TNS -1,960.5 ps) at the slow corner and hold -25.5 ps at the fast corner
+and -44.7 ps at the slow one. Every hold miss runs from ``prim_data`` to
+``u_link_in.link_data``, whose registers sit behind the link's port clock
+gate. That branch arrives about 60 ps after the register mean at the slow
+corner, which the port-register balancing does not correct behind a gate:
+
+.. code-block:: text
+
+   442.9  442.9   clock network delay (propagated)     (reference register)
+     0.0  442.9 v input external delay
+          532.7 v u_link_in.link_data[134]$_DFF_P_/D
+   546.4  546.4   clock network delay (propagated)     (capture register)
+          -25.5   slack (VIOLATED)
+
+The scan flush (``make check-scan-top``) passes on the final netlist: all
+17 chains shift, with 58,853 scan flops.
+
+Port registers held at their pin edges
+======================================
+
+At the third run's global route, the worst setup paths ran from
+``prim_valid`` on the west edge to ``u_link_in.state`` and from
+``m_axi_awready`` and ``m_axi_wready`` on the east edge to the AXI4 master's
+registers. The placer had drawn both units to the middle of the spine, next
+to the broadcast and the buffer SRAMs: the link's registers stood at x = 208
+to 278 um and half of the AXI4 master's near x = 384 um, and the wire from
+the pin alone took 105 to 115 ps of a budget that the derates on 730 ps of
+clock latency already cut to about 400 ps.
+
+A trial on the same floorplan held the registers of ``u_link_in`` and
+``u_axi_wr`` to bands of the spine 80 um and 110 um wide at their pin edges
+during global placement (``flow/vsw_top/regions.tcl``), and lifted the bands
+before legalization (``flow/vsw_top/regions_release.tcl``). The detailed
+placer treats every region as a fence that keeps other cells out, and failed
+first on 637 buffers and gates inside the bands, hence the release. The
+trial ran on 4 threads with the hooks given on make's command line.
+
+=====================================  ==============  ==============
+Figure at global route                 Third run       Trial
+=====================================  ==============  ==============
+Link registers, median x               240 um          84 um
+AXI4 master registers, median x        384 um          522 um
+Setup WNS                              -78.6 ps        -130.0 ps
+Setup endpoints missed                 140             8
+Setup TNS at endpoints                 -7,359.6 ps     -464.2 ps
+Hold WNS                               -11.3 ps        -7.8 ps
+Wire length                            589,736 um      656,176 um
+=====================================  ==============  ==============
+
+Every port path of the link and the AXI4 master met. The eight misses left
+run from ``u_merge.tile_grant`` to ``wo_grant`` of ``u_tile3`` and
+``u_tile2``: with the link at the west edge, the merge stage moved about
+60 um west, 300 um from the pins of the eastern upper tiles, whose
+``wo_grant`` inputs carry a 206 ps setup time in the tile's view. Detailed
+routing of the trial was stopped in its first pass to free the cores for
+the third run's repair, so the trial has no routed database. The next run
+needs the bands together with a register for ``wo_grant`` near each tile
+column or a shorter path inside the tile.
+
+Sign-off of the third run
+-------------------------
+
+The full ``signoff run signoff/vsw_top.toml --record`` on the third run's
+database took 81 minutes on 8 cores and ended in SIGNOFF FAIL with 23 checks
+passed. The design rule deck passed on the 269 windows that it drew, as did
+the traced LVS, the routing, grid and macro checks, equivalence, the bench
+and mutants. The virus workload draws 111.4 mW. The failed checks are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Check
+     - Figure
+     - Cause and next step
+   * - structure
+     - 7 constant outputs, 4 unread inputs
+     - By design (line-aligned write addresses, OKAY or SLVERR responses,
+       whole-register access). Listed under ``[[allow]]`` since.
+   * - crossings
+     - 1,401 crossings between ``clk`` and ``cfg_clk`` without an entry
+     - The two clocks keep a fixed phase, which ``related_clocks`` now
+       declares.
+   * - slack
+     - setup -132.9 ps at SS, 128 endpoints, -2,945 ps in all, worst
+       ``scan_in[7]`` to ``u_tile3/scan_in[2]``; hold -40.5 ps at SS,
+       -21.0 ps at TT, -20.0 ps at FF, from ``prim_data`` to
+       ``u_link_in.link_data``
+     - The flow's constraints gave the scan inputs the whole cycle, so
+       repair never buffered their wires (fixed in commit d1070f6). The hold
+       misses follow from the late port clock gate branch.
+   * - clocks
+     - port registers up to 69.5 ps from the mean at SS (213 of 411 over
+       45.5 ps); clock pin slew 109 ps at TT on 28 pins
+       (``u_merge.bank_requests``)
+     - The balancing moves a port register only within its own branch.
+       Behind the link's port clock gate the whole subtree arrives about
+       60 ps late, and ``u_axi_wr.b_resp_q[0]`` stays 69.5 ps late.
+   * - electrical
+     - 204 pins over the 320 ps slew limit at SS (worst 438 ps,
+       ``_18329_/Y``), one output at 23.6 fF against 23.04 fF
+     - Repaired last on global-route parasitics. A repair on the extracted
+       wires is needed.
+   * - ir
+     - 3.06% on VDD and 3.05% on VSS at the bumps, against 2.0%
+     - Hot spots lie in the rows at the spine's edges and between the
+       buffer SRAMs, 5 to 9 um from the nearest M6 strap
+       (``runs/img/vsw_top_ir_VDD.png``). The next grid needs the M5 and
+       M6 straps at the tile's 5.4 um pitch, with a pair at each spine edge.
+
+With the structure entries and ``related_clocks`` added, a run of
+``signoff run --only structure,crossings`` on the same database passed both
+checks. The top's views were written from this database, one corner per session,
+and the hand-off folder was filled from it (``make handoff`` with both levels'
+views already built).

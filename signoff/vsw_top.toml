@@ -5,6 +5,10 @@
 include = ["signoff/vsw_top.limits.toml", "signoff/vsw_top_bumps.toml"]
 design  = "designs/vsw_top.json"
 
+# cfg_clk is clk divided by two at their common source, so the two keep a
+# fixed phase and the constraints time their crossings as synchronous paths
+related_clocks = [["cfg_clk", "clk"]]
+
 # The tile's views come from the routed tile; CI, which stops at placement,
 # reads those of the placed tile (-D tile_views=placed)
 [vars]
@@ -58,6 +62,21 @@ model = ["tb/models/fakeram7_128x64.sv"]
 what   = "constant_output"
 names  = ["m_axi_awid", "m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_awcache", "m_axi_awprot"]
 reason = "fixed AXI4 burst form: one ID, 2-beat INCR bursts of 16-byte beats, normal non-cacheable bufferable"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]"]
+reason = "every burst writes one whole 32-byte line, so write addresses are line aligned"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register slave answers OKAY or SLVERR only"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32 bits wide and accessed whole, so the byte offset is ignored"
 
 # ----------------------------------------------------------------------------
 # Scan

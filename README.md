@@ -14,20 +14,26 @@ built in ASAP7 for 1.1 GHz as a top level with eight hardened copies of one
 
 **Status: not signed off.** The tile is routed to GDS with full scan and
 its full `signoff run` ends in SIGNOFF PASS (tile routing run, second run).
-The top has been placed, stitched for scan, given its clock tree and
-globally routed on views of the tile after its clock tree. Its detailed
-routing was stopped with 49 markers against supply shapes on M3 and M7, so
-the top has no GDS and no sign-off run, and its flat timing, its IR map and
-a whole `make -k signoff` from a clean clone have not run.
-The open items are listed in `signoff/pending`:
+The top is routed to GDS on the routed tile's views with no router or
+design-rule marker, and its full `signoff run` ends in SIGNOFF FAIL (top
+routing run, third run). Its hand-off views and both levels' scan flushes
+come from those databases. A whole `make -k signoff` from a clean clone has
+not run. The open items are listed in `signoff/pending`:
 
-- the top has no routed layout yet, and its setup misses by 89.8 ps at
-  global route on its port paths (top routing run, second run);
+- the top misses setup by 132.9 ps on scan inputs that the flow's
+  constraints left unrepaired, and hold by up to 40.5 ps on the link's
+  data registers behind a late clock gate;
+- the top's port registers spread up to 69.5 ps from the register mean,
+  and 204 pins miss the slew limit on extracted wires;
+- the top's static IR drop is 3.06% at the bumps, against 2.0%;
 - the write master keeps full rate for a B round trip of up to 126 cycles,
-  against the 128 cycles of the plan (0.985 beats per cycle at 128);
-- the top's scan flush has run only on its globally routed netlist, where
-  it passes once a net name that collided with the ports is mended, and
-  flat timing across the hierarchy has not run.
+  against the 128 cycles of the plan (0.985 beats per cycle at 128).
+
+The top's flow has changed since its third run (spine bands for the port
+registers, scan input budgets in the flow constraints) and has not been run
+to GDS since.
+
+![Routed top](runs/img/vsw_top_routed.png)
 
 The RTL is frozen. The tile's outline is 139.32 x 69.66 um (9,705 um²),
 which follows from its 5,269 um² of synthesized cells with scan flops at 58%
@@ -46,18 +52,18 @@ the run that gave it and the commit it was run on.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, setup at SS (placed, before the tree) | 909 ps, WNS >= -45 ps at placement | tile +9.9 ps, top +5.7 ps | tile placement run, 259176f; top placement run, 20c4bfb |
-| Setup and hold at SS and FF, extracted, 5% OCV | slack >= 0 in every mode | tile setup +18.7 ps (SS), hold +1.1 ps (FF); top -89.8 ps and -1.5 ps at global route, not extracted | tile routing run (second run), a2d2626; top routing run (second run), bac2c18 |
+| Setup and hold at SS and FF, extracted, 5% OCV | slack >= 0 in every mode | tile setup +18.7 ps (SS), hold +1.1 ps (FF); top setup -132.9 ps (SS), hold -40.5 ps (SS) and -20.0 ps (FF) | tile routing run (second run), a2d2626; top routing run (third run), feacca6 |
 | Throughput, sustained workload | >= 1.0 primitives per cycle | 1.0000 | bench `test=workload`, 1554568 (CI) |
 | Coded density, sustained workload | 0.75 to 0.999 bits per bin per primitive | 0.9489 | bench `test=workload`, 1554568 (CI) |
 | Word latency without contention | <= 16 cycles | 12 cycles, one word in each tile | `make check-latency`, 54cdd9b |
 | Tile cells | <= 52,000 (planned 26,000) | 33,220 after synthesis | tile sizing run, 259176f |
 | Top cells (own logic) | <= 28,000 (planned 14,000) | 16,707 after synthesis, 13 macros included | top placement run, 20c4bfb |
-| SLVT share | <= 32% of cells | tile 9.97%, top 2.75%, all levels 9.48% (placed) | `make check-slvt` on the placement runs, 54cdd9b |
+| SLVT share | <= 32% of cells | tile 9.74%, top 3.97%, all levels 9.32% (routed) | `make check-slvt` on the tile's second and the top's third routing run |
 | Tile outline | 2:1 at 58% starting utilization | 139.32 x 69.66 um with scan, 58% at the floorplan | tile routing run (second run), a2d2626 |
 | Tile routing | M1 to M6, no violation | M2 to M6, 0 router and DRC-deck violations | tile routing run (second run), a2d2626 |
-| Scan flush | every chain shifts | tile 4 x 1,725 flops; top 17 chains, 58,853 flops on the globally routed netlist with its link nets renamed (final netlist not run) | `make check-scan-tile`, a2d2626; `make check-scan-top` on the top's globally routed netlist, bac2c18 |
-| Top channels, keep-out, pin sides | <= 10 um, 40 x 40 um, link west, AXI4 east, AXI4-Lite north | met (floorplan check) | `make check-floorplan`, 6106b1a |
-| Static IR drop at virus power | tile <= 0.4%, top <= 2.0% | tile 0.187% VDD, 0.168% VSS (map in `runs/img/vsw_tile_ir_VDD.png`); top not run | tile routing run (second run), a2d2626 |
+| Scan flush | every chain shifts | tile 4 x 1,725 flops; top 17 chains, 58,853 flops | `make check-scan-tile`, a2d2626; `make check-scan-top` on the final netlist of the top's third routing run, feacca6 |
+| Top channels, keep-out, pin sides | <= 10 um, 40 x 40 um, link west, AXI4 east, AXI4-Lite north | met, also on the routed top (1,357 items) | `make check-floorplan`, 6106b1a; floorplan check on the top's third routing run |
+| Static IR drop at virus power | tile <= 0.4%, top <= 2.0% | tile 0.187% VDD, 0.168% VSS; top 3.06% VDD, 3.05% VSS at the bumps (maps in `runs/img/`) | tile routing run (second run), a2d2626; top routing run (third run), feacca6 |
 | Virus toggle rate | >= 1.5 x workload per flop | 1.913 | `make check-toggle`, 51ecb0c |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95%; tile 93.3% and 95% | `signoff --only mutants`, top 1554568, tile 20c4bfb |
 | Control outputs after reset, four-state | no X or Z | none | `make check-reset`, 54cdd9b |
