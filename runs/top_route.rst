@@ -315,3 +315,17 @@ With the structure entries and ``related_clocks`` added, a run of
 checks. The top's views were written from this database, one corner per session,
 and the hand-off folder was filled from it (``make handoff`` with both levels'
 views already built).
+
+Flat timing (``make check-flat``) on both levels' sign-off parasitics
+fails in every session. It reads the same misses as sign-off, 16 ps worse on
+the scan input path, and finds hold inside ``u_tile3`` at -0.3 ps at the
+fast corner, against +1.1 ps for the tile alone, within the 4 to 6 ps by
+which hold inside a block can read worse in flat timing:
+
+.. code-block:: text
+
+   func-slow: fail
+     setup  WNS    -148.8 ps, TNS      -3290.3 ps, 131 endpoints failing
+     hold   WNS     -40.6 ps, TNS       -700.2 ps, 59 endpoints failing
+   func-fast: fail
+     hold   WNS     -19.9 ps, TNS       -219.0 ps, 39 endpoints failing

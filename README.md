@@ -26,6 +26,8 @@ not run. The open items are listed in `signoff/pending`:
 - the top's port registers spread up to 69.5 ps from the register mean,
   and 204 pins miss the slew limit on extracted wires;
 - the top's static IR drop is 3.06% at the bumps, against 2.0%;
+- flat timing across the hierarchy fails on the same paths, and reads
+  hold inside one tile at -0.3 ps at the fast corner;
 - the write master keeps full rate for a B round trip of up to 126 cycles,
   against the 128 cycles of the plan (0.985 beats per cycle at 128).
 
