@@ -10,9 +10,12 @@ design  = "designs/vsw_top.json"
 related_clocks = [["cfg_clk", "clk"]]
 
 # The tile's views come from the routed tile; CI, which stops at placement,
-# reads those of the placed tile (-D tile_views=placed)
+# reads those of the placed tile (-D tile_views=placed). The top's layout
+# comes from the flow's base variant, or from the repair on the routed top
+# (-D top_variant=eco).
 [vars]
-tile_views = "routed"
+tile_views  = "routed"
+top_variant = "base"
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -20,8 +23,8 @@ tile_views = "routed"
 
 [files]
 synth = "build/vsw_top/results/asap7/vsw_top/base/1_2_yosys.v"
-odb   = "build/vsw_top/results/asap7/vsw_top/base/6_final.odb"
-gds   = "build/vsw_top/results/asap7/vsw_top/base/6_final.gds"
+odb   = "build/vsw_top/results/asap7/vsw_top/$top_variant/6_final.odb"
+gds   = "build/vsw_top/results/asap7/vsw_top/$top_variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -19,7 +19,7 @@ tile-abstract: tile-views
 
 TOP_FLOW = $(FLOW) DESIGN_CONFIG=flow/vsw_top/config.mk WORK_HOME=build/vsw_top TILE_ABSTRACT=$(TILE_VIEW_DIR)
 
-.PHONY: top-synth top-floorplan top-pins top-place top-cts top-route top-final top-report top-bumps
+.PHONY: top-synth top-floorplan top-pins top-place top-cts top-route top-final top-report top-bumps top-eco
 
 top-synth: tile-abstract
 	$(TOP_FLOW) synth
@@ -53,3 +53,18 @@ top-report: top-place
 top-bumps: top-floorplan
 	$(TOP_FLOW) run RUN_SCRIPT=scripts/bumps.py RUN_LOG_NAME_STEM=bumps \
 	  BUMPS_TOML=signoff/vsw_top_bumps.toml
+
+# ----------------------------------------------------------------------------
+# Repair on the routed top
+# ----------------------------------------------------------------------------
+
+# Hold repair on the routed, extracted top in flow variant eco, then the
+# stock final report and GDS of that variant. Not yet part of top-final.
+TOP_ECO_FLOW    = $(TOP_FLOW) FLOW_VARIANT=eco
+
+top-eco: top-final
+	mkdir -p $(foreach folder,objects logs reports results,build/vsw_top/$(folder)/asap7/vsw_top/eco)
+	cp -r build/vsw_top/objects/asap7/vsw_top/base/. build/vsw_top/objects/asap7/vsw_top/eco/
+	$(TOP_ECO_FLOW) ECO_DATABASE=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  ECO_HOLD_MARGIN=8 RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_eco run
+	$(TOP_ECO_FLOW) do-6_report do-gds

@@ -1,0 +1,111 @@
+# ============================================================================
+# eco.tcl   Hold repair on the routed block
+# ============================================================================
+
+# Runs in a flow variant of its own. It reads the routed, filled block of
+# the base variant with its extracted parasitics, repairs hold, routes the
+# changed nets again and writes the variant's 6_1_fill.odb, from which the
+# stock final report and GDS steps go on.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_DATABASE)
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(LAYER_PARASITICS_FILE)
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+set ::clock_tree_built 1
+source $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+proc report_corner_slack { label } {
+  foreach corner [sta::scenes] {
+    puts [format "%-7s %-5s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $label $corner \
+            [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+            [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+}
+report_corner_slack routed
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+global_route -start_incremental
+
+# Nets that the repair changes are estimated from placement, the others
+# keep their extracted parasitics
+est::set_parasitics_src placement
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Only new and resized cells move. The others are locked while the rows are
+# legalized, then set free again.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every net on a new, resized or moved cell is routed again from scratch
+set nets [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO cells new, resized or moved: $changed, nets routed again: [dict size $nets]"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+if {![design_is_routed]} {
+  error "The ECO left nets unrouted"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+file mkdir $::env(RESULTS_DIR)
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
