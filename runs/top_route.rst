@@ -329,3 +329,49 @@ which hold inside a block can read worse in flat timing:
      hold   WNS     -40.6 ps, TNS       -700.2 ps, 59 endpoints failing
    func-fast: fail
      hold   WNS     -19.9 ps, TNS       -219.0 ps, 39 endpoints failing
+
+Hold repair on the routed top
+=============================
+
+The hold misses of the third run were repaired on its routed database as a
+stage of its own (``flow/lib/eco.tcl``, ``make top-eco``, flow variant
+``eco``, 6 threads). The stage reads the routed top with its extracted
+parasitics at both corners, removes the fillers, repairs hold with an 8 ps
+margin, legalizes only the new and resized cells, destroys the wires of
+every net on a changed cell and routes them again, then fills. The stock
+final report and GDS steps of the variant follow.
+
+Hold repair found 186 endpoints and changed or added 225 cells, so 450 nets
+were routed again. Detailed routing still works over the whole die: its
+passes ended with 509, 220, 214, 2 and 0 markers in 79 minutes, the first
+taking 31 of them while the sign-off run shared the machine.
+
+=====================================  ==============  ==============
+Figure, flow's final report            Third run       After repair
+=====================================  ==============  ==============
+Setup WNS, slow                        -54.7 ps        -54.0 ps
+Setup TNS, slow                        -1,960.5 ps     -2,429.0 ps
+Hold WNS, slow                         -44.7 ps        -8.3 ps
+Hold WNS, fast                         -25.5 ps        -0.4 ps
+Detailed routing markers               0               0
+=====================================  ==============  ==============
+
+The repair reads the flow's constraints, in which ``scan_en`` is free, and
+the margin was not reached at every endpoint (RSZ-0064). Sign-off was run on
+the repaired top only for its parasitics, slack, electrical, clock, routing
+and LVS checks (``-D top_variant=eco``, ``--only``); the full run, with DRC
+and drop, stands on the third run's database. Hold now passes at the
+typical and fast corners and misses by 9.6 ps at two slow-corner endpoints,
+while setup, the clock checks and the slew misses stay as they were:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.13348 ns (at least 0), scan_in[7] to u_tile3/scan_in[2]; 131 of 9775 endpoints miss
+   fail hold/func/SS: -0.009605 ns (at least 0), prim_data[207] to u_link_in.link_data[207]$_DFF_P_/D; 2 of 9775 endpoints miss
+   fail slew/func/SS: 204 pins over; worst _18329_/Y 0.4382 ns (at most 0.32)
+   fail port_skew/func/SS/clk: 0.069355 ns (at most 0.04545), u_axi_wr.b_resp_q[0]$_DFF_P_/CLK; 213 of 411 port registers over
+   PASS  lvs          7 of 7 items passed
+
+The stage is not yet part of ``top-final``, so ``make signoff`` still signs
+off the base variant. A repair of the slew misses on the extracted wires
+(``repair_design``) belongs in the same stage.

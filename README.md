@@ -31,9 +31,12 @@ not run. The open items are listed in `signoff/pending`:
 - the write master keeps full rate for a B round trip of up to 126 cycles,
   against the 128 cycles of the plan (0.985 beats per cycle at 128).
 
-The top's flow has changed since its third run (spine bands for the port
-registers, scan input budgets in the flow constraints) and has not been run
-to GDS since.
+A hold repair on the routed top (`make top-eco`) brings hold to -9.6 ps at
+two slow-corner endpoints and clean at the typical and fast corners, in
+sign-off's timing checks alone (top routing run, hold repair on the routed
+top). It is not yet part of `top-final`. The top's flow has changed since
+its third run (spine bands for the port registers, scan input budgets in
+the flow constraints) and has not been run to GDS since.
 
 ![Routed top](runs/img/vsw_top_routed.png)
 
@@ -96,6 +99,7 @@ both levels, the floorplan and scan-chain check and the SLVT check.
 | `make tile-synth`, `tile-floorplan`, `tile-place`, `tile-cts`, `tile-route`, `tile-final` | Tile flow stages, to GDS |
 | `make tile-views` | Tile LEF and Liberty views for the top, one corner per session (`TILE_VIEWS_FROM=placed` or `cts` for the tile after placement or after its clock tree) |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-final` | Top flow stages with the tile as a macro, to GDS |
+| `make top-eco` | Hold repair on the routed top, with its final report and GDS (flow variant `eco`; not yet part of `top-final`) |
 | `make top-bumps` | Bump feed points for the top's drop analysis (`signoff/vsw_top_bumps.toml`) |
 | `make early` | `signoff run --early` on the placed tile and the synthesized top |
 | `make check-floorplan` | Floorplan, pin-side, layer, supply, macro and scan-chain targets of both levels |
