@@ -371,6 +371,7 @@ while setup, the clock checks and the slew misses stay as they were:
    fail slew/func/SS: 204 pins over; worst _18329_/Y 0.4382 ns (at most 0.32)
    fail port_skew/func/SS/clk: 0.069355 ns (at most 0.04545), u_axi_wr.b_resp_q[0]$_DFF_P_/CLK; 213 of 411 port registers over
    PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
 
 The stage is not yet part of ``top-final``, so ``make signoff`` still signs
 off the base variant. A repair of the slew misses on the extracted wires
