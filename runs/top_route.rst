@@ -263,7 +263,8 @@ Sign-off of the third run
 
 The full ``signoff run signoff/vsw_top.toml --record`` on the third run's
 database took 81 minutes on 8 cores and ended in SIGNOFF FAIL with 23 checks
-passed. The design rule deck passed on the 269 windows that it drew, as did
+passed. The design rule deck passed on the 269 of 1,344 windows that it drew
+(sign-off leaves 18 rules that stock blocks also break unjudged), as did
 the traced LVS, the routing, grid and macro checks, equivalence, the bench
 and mutants. The virus workload draws 111.4 mW. The failed checks are listed
 below.

@@ -14,9 +14,10 @@ built in ASAP7 for 1.1 GHz as a top level with eight hardened copies of one
 
 **Status: not signed off.** The tile is routed to GDS with full scan and
 its full `signoff run` ends in SIGNOFF PASS (tile routing run, second run).
-The top is routed to GDS on the routed tile's views with no router or
-design-rule marker, and its full `signoff run` ends in SIGNOFF FAIL (top
-routing run, third run). Its hand-off views and both levels' scan flushes
+The top is routed to GDS on the routed tile's views with no router
+marker, and its full `signoff run` ends in SIGNOFF FAIL, with its design
+rule check passing on the windows that it draws (top routing run, third
+run). Its hand-off views and both levels' scan flushes
 come from those databases. A whole `make -k signoff` from a clean clone has
 not run. The open items are listed in `signoff/pending`:
 
