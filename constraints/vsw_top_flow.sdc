@@ -17,9 +17,9 @@ unset_case_analysis [get_ports scan_en]
 # scan_en changes only between modes and reaches about 3,650 scan enables,
 # so it gets the whole functional cycle for setup and the shift mode's zero
 # minimum for hold. Setup repair then leaves its tree alone, and hold repair
-# still covers every chain link. The scan inputs keep their functional
-# budgets, under which sign-off times them into the tiles' scan_in pins:
-# with a whole cycle here, the third top run left scan_in[7] to u_tile3
-# unrepaired, 133 ps short at the slow corner (top routing run).
+# still covers every chain link. The scan inputs and outputs keep their
+# functional budgets, under which sign-off times the inputs into the tiles'
+# scan_in pins. With a whole cycle here, the third top run left scan_in[7]
+# to u_tile3 unrepaired, 133 ps short at the slow corner (top routing run).
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]

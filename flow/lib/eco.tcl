@@ -19,14 +19,11 @@ set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 
-proc report_corner_slack { label } {
-  foreach corner [sta::scenes] {
-    puts [format "%-7s %-5s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $label $corner \
-            [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-            [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
-  }
+foreach corner [sta::scenes] {
+  puts [format "routed  %-5s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $corner \
+          [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+          [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
 }
-report_corner_slack routed
 
 # ----------------------------------------------------------------------------
 # Repair
