@@ -64,11 +64,11 @@ the run that gave it and the commit it was run on.
 | Word latency without contention | <= 16 cycles | 12 cycles, one word in each tile | `make check-latency`, 54cdd9b |
 | Tile cells | <= 52,000 (planned 26,000) | 33,220 after synthesis | tile sizing run, 259176f |
 | Top cells (own logic) | <= 28,000 (planned 14,000) | 16,707 after synthesis, 13 macros included | top placement run, 20c4bfb |
-| SLVT share | <= 32% of cells | tile 9.74%, top 3.97%, all levels 9.32% (routed) | `make check-slvt` on the tile's second and the top's third routing run |
+| SLVT share | <= 32% of cells | tile 9.74%, top 3.97%, all levels 9.32% (routed) | `make check-slvt` on the tile's second and the top's third routing run, a2d2626 and feacca6 |
 | Tile outline | 2:1 at 58% starting utilization | 139.32 x 69.66 um with scan, 58% at the floorplan | tile routing run (second run), a2d2626 |
 | Tile routing | M1 to M6, no violation | M2 to M6, 0 router and DRC-deck violations | tile routing run (second run), a2d2626 |
 | Scan flush | every chain shifts | tile 4 x 1,725 flops; top 17 chains, 58,853 flops | `make check-scan-tile`, a2d2626; `make check-scan-top` on the final netlist of the top's third routing run, feacca6 |
-| Top channels, keep-out, pin sides | <= 10 um, 40 x 40 um, link west, AXI4 east, AXI4-Lite north | met, also on the routed top (1,357 items) | `make check-floorplan`, 6106b1a; floorplan check on the top's third routing run |
+| Top channels, keep-out, pin sides | <= 10 um, 40 x 40 um, link west, AXI4 east, AXI4-Lite north | met, also on the routed top (1,357 items) | `make check-floorplan`, 6106b1a; floorplan check on the top's third routing run, feacca6 |
 | Static IR drop at virus power | tile <= 0.4%, top <= 2.0% | tile 0.187% VDD, 0.168% VSS; top 3.06% VDD, 3.05% VSS at the bumps (maps in `runs/img/`) | tile routing run (second run), a2d2626; top routing run (third run), feacca6 |
 | Virus toggle rate | >= 1.5 x workload per flop | 1.913 | `make check-toggle`, 51ecb0c |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95%; tile 93.3% and 95% | `signoff --only mutants`, top 1554568, tile 20c4bfb |
