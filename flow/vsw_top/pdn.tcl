@@ -54,6 +54,34 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 10.8 -offset 3.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 3.0
+
+# The rows at the spine's two edges lay up to 6.6 um of M5 from their first
+# M6 strap, and held the release run's worst drop (2.97% on VDD, 3.53% on
+# VSS, against 0.9 to 1.7% in the spine's middle). One more M6 pair runs
+# along each edge, 1 um inside the first and last rows that span the spine
+# (the channels' rows reach beyond it), where it meets the M5 straps; M6 is the spine's horizontal layer, and the tiles'
+# pins, which the top reaches on M5 and M4, lie outside the spine.
+set rows_low  $spine_top_y
+set rows_high $spine_bottom_y
+foreach row [$block getRows] {
+  set box    [$row getBBox]
+  set row_y1 [ord::dbu_to_microns [$box yMin]]
+  set row_y2 [ord::dbu_to_microns [$box yMax]]
+  set row_x1 [ord::dbu_to_microns [$box xMin]]
+  set row_x2 [ord::dbu_to_microns [$box xMax]]
+  if {$row_y1 >= $spine_bottom_y - 0.001 && $row_y2 <= $spine_top_y + 0.001
+      && $row_x2 - $row_x1 > $die_width / 2} {
+    set rows_low  [expr {min($rows_low, $row_y1)}]
+    set rows_high [expr {max($rows_high, $row_y2)}]
+  }
+}
+if {$rows_high <= $rows_low} { error "pdn.tcl: no rows found in the spine" }
+set edge_inset  1.0
+set edge_pair   [expr {2 * 0.288 + 0.096}]
+set edge_offset [expr {$rows_low + $edge_inset - $core_y}]
+set edge_pitch  [expr {$rows_high - $rows_low - 2 * $edge_inset - $edge_pair}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $edge_pitch \
+  -offset $edge_offset -number_of_straps 2
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0 \
   -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
