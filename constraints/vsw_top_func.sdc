@@ -97,3 +97,12 @@ set_input_delay  {*}$cfg  -max [expr {0.50 * $cfg_period}]  [get_ports {scan_in[
 set_input_delay  {*}$cfg  -min 0                            [get_ports {scan_in[16]}]
 set_output_delay {*}$cfg  -max [expr {0.50 * $cfg_period}]  [get_ports {scan_out[16]}]
 set_output_delay {*}$cfg  -min 0                            [get_ports {scan_out[16]}]
+
+# With scan_en held at 0, each scan input reaches only the scan input (SI)
+# of the first flop of a chain, whose mux the same scan_en deselects, so no
+# setup check from a scan input is a path of functional mode. Shift mode
+# times these paths against its own period. Their hold checks stay, since
+# the ports are clocked. Proof: the flat timing check (make check-flat)
+# finds in functional mode that every endpoint that a scan input reaches is
+# the SI pin of a scan flop whose scan enable is the constant 0.
+set_false_path -setup -from [get_ports {scan_in[*]}]

@@ -43,6 +43,12 @@ scan_* in the shift mode     10 ns     30% (3 ns)        6.97 ns      4 fF
 scan_* in functional mode    clk       50% (454.5 ps)    427.5 ps     4 fF
 ===========================  ========  ================  ===========  ====
 
+In the functional mode ``scan_en`` is held low, so each scan input reaches
+only the deselected scan input of the first flop of its chain. Its setup
+checks are declared false in that mode and its hold checks stay. The flat
+timing check proves on the routed netlists of both levels that every endpoint
+that a scan input reaches is such a pin.
+
 Every input and output of the primitive link and of the AXI4 write master is
 registered at the port, with the exceptions below, which pass through a few
 gates first.

@@ -306,6 +306,75 @@ if {[llength $unannotated] > $unannotated_limit} {
 if {$partial > $unannotated_limit} { miss "$partial nets are partly annotated; see annotation.txt" }
 
 # ----------------------------------------------------------------------------
+# Scan inputs in functional mode
+# ----------------------------------------------------------------------------
+
+# The functional SDC declares every setup path from a scan input false. That
+# holds only if each timing endpoint that a scan input reaches, through
+# buffers and inverters in the top and in the tiles, is the scan input (SI)
+# of a scan flop whose scan enable the mode holds at the constant 0. The
+# walk follows the timing graph from each scan_in port to the pins where it
+# ends, and the value is the timer's own constant propagation.
+proc scan_input_ends {port} {
+  set seen [dict create]
+  set queue [$port vertices]
+  set ends {}
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    set vertex [lindex $queue $index]
+    set fanout 0
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] ni {wire combinational}} {
+        $edges finish
+        return [list error "[get_full_name [$vertex pin]] drives a [$edge role] arc"]
+      }
+      incr fanout
+      set to [$edge to]
+      set name [get_full_name [$to pin]]
+      if {![dict exists $seen $name]} {
+        dict set seen $name 1
+        lappend queue $to
+      }
+    }
+    $edges finish
+    if {!$fanout} { lappend ends [$vertex pin] }
+  }
+  return [list ends $ends]
+}
+
+if {$mode eq "func"} {
+  set scan_ports [get_ports -quiet {scan_in[*]}]
+  if {![llength $scan_ports]} { miss "the top has no scan_in ports" }
+  set scan_ends 0
+  foreach port $scan_ports {
+    set port_name [get_full_name $port]
+    lassign [scan_input_ends [sta::get_port_pin $port]] kind found
+    if {$kind eq "error"} {
+      miss "scan input $port_name: $found, so its false setup paths are unproven"
+      continue
+    }
+    if {![llength $found]} { miss "scan input $port_name reaches no endpoint" }
+    foreach pin $found {
+      incr scan_ends
+      set pin_name [get_full_name $pin]
+      set instance [$pin instance]
+      set master [get_property $instance ref_name]
+      if {![string match SDFH* $master] || [lindex [split $pin_name /] end] ne "SI"} {
+        miss "scan input $port_name reaches $pin_name of $master, not a scan flop's SI pin"
+        continue
+      }
+      set enable [get_pins -quiet [get_full_name $instance]/SE]
+      set value [expr {$enable eq "" ? "none" : [sta::pin_sim_logic_value $enable]}]
+      if {$value ne "0"} {
+        miss "scan input $port_name reaches $pin_name, whose scan enable is $value in functional mode, not 0"
+      }
+    }
+  }
+  say "scan inputs: [llength $scan_ports] ports reach $scan_ends endpoints, each checked for an SI pin whose scan enable is 0"
+}
+
+# ----------------------------------------------------------------------------
 # Unconstrained endpoints
 # ----------------------------------------------------------------------------
 

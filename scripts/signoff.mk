@@ -40,7 +40,8 @@ $(addprefix flat-,$(FLAT_SESSIONS)): flat-%:
 	  $(call FLAT_STA,1) > $(FLAT_RUNS)/$(subst -,/,$*)/flat.log 2>&1
 
 # The top's functional SDC with the core clock cut to 400 ps must fail on
-# setup slack
+# setup slack, and without its scan_en case analysis the scan inputs' false
+# setup paths must fail their proof
 check-flat-selftest:
 	rm -rf $(FLAT_RUNS)/selftest
 	mkdir -p $(FLAT_RUNS)/selftest
@@ -56,6 +57,21 @@ check-flat-selftest:
 	  echo "FLAT SELFTEST PASS: a 400 ps core clock is rejected on setup slack"; \
 	else \
 	  echo "FLAT SELFTEST FAIL: a 400 ps core clock is not rejected on setup slack"; \
+	  exit 1; \
+	fi
+	mkdir -p $(FLAT_RUNS)/selftest/scan_en
+	grep -v "^set_case_analysis 0 \[get_ports scan_en\]" constraints/vsw_top_func.sdc \
+	  > $(FLAT_RUNS)/selftest/scan_en/vsw_top_func_scan_en_free.sdc
+	! grep -q "set_case_analysis.*scan_en" $(FLAT_RUNS)/selftest/scan_en/vsw_top_func_scan_en_free.sdc
+	-FLAT_MODE=func FLAT_CORNER=slow FLAT_TILE=$(FLAT_TILE) FLAT_TOP=$(FLAT_TOP) \
+	  FLAT_SDC=$(FLAT_RUNS)/selftest/scan_en/vsw_top_func_scan_en_free.sdc FLAT_OUT=$(FLAT_RUNS)/selftest/scan_en \
+	  $(call FLAT_STA,4) > $(FLAT_RUNS)/selftest/scan_en/flat.log 2>&1
+	@grep -m3 "^miss: scan input" $(FLAT_RUNS)/selftest/scan_en/summary.txt || true
+	@if grep -q "^miss: scan input .*whose scan enable is .*, not 0" $(FLAT_RUNS)/selftest/scan_en/summary.txt \
+	    && grep -q "^FLAT FAIL" $(FLAT_RUNS)/selftest/scan_en/summary.txt; then \
+	  echo "FLAT SELFTEST PASS: scan inputs with scan_en left free are rejected as false setup paths"; \
+	else \
+	  echo "FLAT SELFTEST FAIL: scan inputs with scan_en left free are not rejected"; \
 	  exit 1; \
 	fi
 
