@@ -52,12 +52,13 @@ tile-report: tile-place
 # (TILE_VIEWS_FROM=placed). The tile after its clock tree (TILE_VIEWS_FROM=cts)
 # gives a top an early tree with the tile's insertion delay, without
 # extracted wires.
-TILE_VIEWS_FROM ?= routed
-TILE_RESULTS     = build/vsw_tile/results/asap7/vsw_tile/base
-TOP_RESULTS      = build/vsw_top/results/asap7/vsw_top/base
-TILE_VIEW_DIR    = build/vsw_tile/views_$(TILE_VIEWS_FROM)
-TILE_VIEW_LIBS   = $(foreach corner,slow typical fast,$(TILE_VIEW_DIR)/vsw_tile_$(corner).lib)
-TILE_VIEW_SDC    = constraints/vsw_tile_func.sdc
+TILE_VIEWS_FROM   ?= routed
+TILE_RESULTS       = build/vsw_tile/results/asap7/vsw_tile/base
+TOP_RESULTS        = build/vsw_top/results/asap7/vsw_top/base
+TOP_FINAL_RESULTS  = build/vsw_top/results/asap7/vsw_top/eco
+TILE_VIEW_DIR      = build/vsw_tile/views_$(TILE_VIEWS_FROM)
+TILE_VIEW_LIBS     = $(foreach corner,slow typical fast,$(TILE_VIEW_DIR)/vsw_tile_$(corner).lib)
+TILE_VIEW_SDC      = constraints/vsw_tile_func.sdc
 
 ifeq ($(TILE_VIEWS_FROM),placed)
 TILE_VIEW_STAGE = tile-place
@@ -99,8 +100,8 @@ include flow/vsw_top/top.mk
 # Views of the routed top for the chip, one session per corner
 TOP_VIEW_DIR  = build/vsw_top/views
 TOP_VIEW_LIBS = $(foreach corner,slow typical fast,$(TOP_VIEW_DIR)/vsw_top_$(corner).lib)
-TOP_VIEW_FROM = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/lib/abstract.tcl constraints/vsw_top_func.sdc
-TOP_VIEW_FLOW = $(TOP_FLOW) VIEW_DATABASE=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+TOP_VIEW_FROM = $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.spef flow/lib/abstract.tcl constraints/vsw_top_func.sdc
+TOP_VIEW_FLOW = $(TOP_FLOW) VIEW_DATABASE=$(TOP_FINAL_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef \
                 VIEW_SDC=constraints/vsw_top_func.sdc VIEW_DIR=$(TOP_VIEW_DIR) RUN_SCRIPT=flow/lib/abstract.tcl
 
 $(eval $(call VIEW_RULES,vsw_top,$(TOP_VIEW_DIR),$(TOP_VIEW_FROM),TOP_VIEW_FLOW))
@@ -171,7 +172,7 @@ check-floorplan-final: tile-final top-final
 	  FLOORPLAN_START_ODB=$(TILE_RESULTS)/2_1_floorplan.odb \
 	  FLOORPLAN_CONFIG=flow/vsw_tile/config.mk \
 	  openroad -python -exit scripts/check_floorplan.py
-	FLOORPLAN_LEVEL=vsw_top FLOORPLAN_ODB=$(TOP_RESULTS)/6_final.odb \
+	FLOORPLAN_LEVEL=vsw_top FLOORPLAN_ODB=$(TOP_FINAL_RESULTS)/6_final.odb \
 	  FLOORPLAN_CONFIG=flow/vsw_top/config.mk \
 	  openroad -python -exit scripts/check_floorplan.py
 
@@ -190,7 +191,7 @@ include scripts/scan.mk
 # Use make -k: a level that misses still lets the others run, and the
 # summary at the end fails unless every verdict is SIGNOFF PASS.
 SIGNOFF_OUT = build/signoff
-FINAL_ODBS  = SLVT_TILE_ODB=$(TILE_RESULTS)/6_final.odb SLVT_TOP_ODB=$(TOP_RESULTS)/6_final.odb
+FINAL_ODBS  = SLVT_TILE_ODB=$(TILE_RESULTS)/6_final.odb SLVT_TOP_ODB=$(TOP_FINAL_RESULTS)/6_final.odb
 
 .PHONY: signoff signoff-tile signoff-top signoff-checks handoff
 
@@ -233,7 +234,7 @@ handoff: tile-views top-views
 	mkdir -p $(HANDOFF)/vsw_tile $(HANDOFF)/vsw_top
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(HANDOFF)/vsw_tile/
 	cp $(TILE_VIEW_DIR)/vsw_tile.lef $(TILE_VIEW_LIBS) constraints/vsw_tile_func.sdc constraints/vsw_tile_shift.sdc $(HANDOFF)/vsw_tile/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/vsw_top/
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_FINAL_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.spef $(HANDOFF)/vsw_top/
 	cp $(TOP_VIEW_DIR)/vsw_top.lef $(TOP_VIEW_LIBS) constraints/vsw_top_func.sdc constraints/vsw_top_shift.sdc $(HANDOFF)/vsw_top/
 	cd $(HANDOFF) && for level in vsw_tile vsw_top; do \
 	  mv $$level/6_final.gds $$level/$$level.gds; mv $$level/6_final.v $$level/$$level.v; \

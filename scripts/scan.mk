@@ -5,7 +5,7 @@
 SCAN_OUT          = build/checks
 SCAN_THREADS     ?= 4
 TILE_SCAN_NETLIST ?= build/vsw_tile/results/asap7/vsw_tile/base/6_final.v
-TOP_SCAN_NETLIST  ?= build/vsw_top/results/asap7/vsw_top/base/6_final.v
+TOP_SCAN_NETLIST  ?= build/vsw_top/results/asap7/vsw_top/eco/6_final.v
 
 .PHONY: check-scan-tile check-scan-top check-scan-selftest
 

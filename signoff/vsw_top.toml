@@ -11,11 +11,11 @@ related_clocks = [["cfg_clk", "clk"]]
 
 # The tile's views come from the routed tile; CI, which stops at placement,
 # reads those of the placed tile (-D tile_views=placed). The top's layout
-# comes from the flow's base variant, or from the repair on the routed top
-# (-D top_variant=eco).
+# comes from the repair on the routed top (flow variant eco), or from the
+# stock flow's base variant before it (-D top_variant=base).
 [vars]
 tile_views  = "routed"
-top_variant = "base"
+top_variant = "eco"
 
 # ----------------------------------------------------------------------------
 # Layout

@@ -1,9 +1,9 @@
 # ============================================================================
-# eco.tcl   Slew and hold repair on the routed block
+# eco.tcl   Slew, setup and hold repair on the routed block
 # ============================================================================
 
 # Runs in a flow variant of its own. It reads the routed, filled block of
-# the base variant with its extracted parasitics, repairs slew and hold,
+# the base variant with its extracted parasitics, repairs slew, setup and hold,
 # routes the changed nets again and writes the variant's 6_1_fill.odb, from
 # which the stock final report and GDS steps go on.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -55,6 +55,11 @@ global_route -start_incremental
 # and 204 pins of the third top run missed the slew limit once extracted.
 est::set_parasitics_src placement
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+
+# Setup is repaired on the extracted wires before hold, by sizing, threshold
+# swaps and buffers; removing buffers would reroute more nets for little gain.
+# Hold repair then keeps the setup slack that is left.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Only new and resized cells move. The others are locked while the rows are

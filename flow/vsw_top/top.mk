@@ -19,7 +19,7 @@ tile-abstract: tile-views
 
 TOP_FLOW = $(FLOW) DESIGN_CONFIG=flow/vsw_top/config.mk WORK_HOME=build/vsw_top TILE_ABSTRACT=$(TILE_VIEW_DIR)
 
-.PHONY: top-synth top-floorplan top-pins top-place top-cts top-route top-final top-report top-bumps top-eco
+.PHONY: top-synth top-floorplan top-pins top-place top-cts top-route top-finish top-final top-report top-bumps top-eco
 
 top-synth: tile-abstract
 	$(TOP_FLOW) synth
@@ -41,9 +41,15 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP_FLOW) route
 
-# Filled, extracted and streamed out, with the final netlist and timing
-top-final: top-route
+# Filled, extracted and streamed out, with the final netlist and timing, in
+# the stock flow's base variant
+top-finish: top-route
 	$(TOP_FLOW) finish
+
+# The final top is the base variant after its repair on the routed database
+# (below), remade when the routed top or the repair script changes
+top-final: top-finish
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_FINAL_RESULTS)/6_final.odb
 
 top-report: top-place
 	$(TOP_FLOW) run RUN_SCRIPT=flow/vsw_top/report.tcl RUN_LOG_NAME_STEM=report
@@ -58,14 +64,16 @@ top-bumps: top-floorplan
 # Repair on the routed top
 # ----------------------------------------------------------------------------
 
-# Slew and hold repair on the routed, extracted top in flow variant eco,
-# then the stock final report and GDS of that variant. Not yet part of
-# top-final.
-TOP_ECO_FLOW    = $(TOP_FLOW) FLOW_VARIANT=eco
+# Slew, setup and hold repair on the routed, extracted top in flow variant
+# eco, then the stock final report and GDS of that variant. The sign-off,
+# the views and the hand-off read this variant.
+TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
 
-top-eco: top-final
+$(TOP_FINAL_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/lib/eco.tcl
 	mkdir -p $(foreach folder,objects logs reports results,build/vsw_top/$(folder)/asap7/vsw_top/eco)
 	cp -r build/vsw_top/objects/asap7/vsw_top/base/. build/vsw_top/objects/asap7/vsw_top/eco/
 	$(TOP_ECO_FLOW) ECO_DATABASE=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=10 RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_eco run
+	  ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=5 ECO_SLEW_MARGIN=10 RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_eco run
 	$(TOP_ECO_FLOW) do-6_report do-gds
+
+top-eco: top-final
