@@ -91,6 +91,16 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched after placement; the RTL declares the ports only"
 
+# The functional SDC declares the scan inputs' setup paths false, which makes
+# them asynchronous inputs here. With scan_en held at 0 they reach only the
+# deselected SI pins of the chains' first flops, which the flat timing check
+# proves on the routed netlists (make check-flat); their hold checks stay.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_tile*.scan_in"]
+reason = "scan input, read only by a scan flop's SI pin that scan_en = 0 deselects in functional mode"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
