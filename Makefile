@@ -39,9 +39,20 @@ tile-cts:
 tile-route:
 	$(TILE_FLOW) route
 
+# The stock flow's finish merges the GDS again on every call, even when
+# nothing has changed, and a GDS written anew is one that no sign-off run has
+# judged (the levels check of the top then fails). The finish runs only when
+# the final database is out of date or the GDS is missing.
+# $(call FINISH,FLOW,RESULTS), FLOW naming the level's flow command
+FINISH = if [ -f $(2)/6_final.gds ] && $($(1)) -q $(2)/6_final.def; then \
+           echo "$(2): finished and up to date, GDS kept"; \
+         else \
+           $($(1)) finish; \
+         fi
+
 # Routed, filled and streamed out, with the final netlist and parasitics
 tile-final:
-	$(TILE_FLOW) finish
+	@$(call FINISH,TILE_FLOW,$(TILE_RESULTS))
 
 tile-report: tile-place
 	$(TILE_FLOW) run RUN_SCRIPT=flow/lib/report.tcl RUN_LOG_NAME_STEM=report

@@ -42,9 +42,10 @@ top-route: top-cts
 	$(TOP_FLOW) route
 
 # Filled, extracted and streamed out, with the final netlist and timing, in
-# the stock flow's base variant
+# the stock flow's base variant (FINISH in the Makefile keeps a GDS that is
+# up to date)
 top-finish: top-route
-	$(TOP_FLOW) finish
+	@$(call FINISH,TOP_FLOW,$(TOP_RESULTS))
 
 # The final top is the base variant after its repair on the routed database
 # (below), remade when the routed top or the repair script changes
