@@ -192,6 +192,16 @@ means that the stage did not reach that figure.
      - \-
      - 632.45 x 200.07 um
      - `Top routing run <top_route.rst>`_, changes for the next run
+   * - Top, fifth run: scan inputs false for setup, new tree, spine edge straps, repair stage
+     - Sign-off
+     - 122e061
+     - -37.7 (6)
+     - -101 (6)
+     - +0.6 (6)
+     - 0
+     - 0
+     - 632.45 x 200.07 um
+     - `Top routing run <top_route.rst>`_, fifth top run
 
 The function runs that decided something are recorded in
 `Mutation runs <mutants.rst>`_ and `Virus toggle run <virus_toggle.rst>`_.

@@ -512,3 +512,145 @@ routing: it found the 204 slew violations that sign-off reports, resized
 184 cells and inserted 5 buffers, and the hold repair then added 224
 buffers. Sixteen slew violations and hold of +8.3 ps slow and +8.0 ps fast
 remained, on estimated wires for the changed nets.
+
+Fifth top run
+=============
+
+The fifth run took the top from synthesis to GDS with ``make top-final``
+(12 threads) on the flow of commit 122e061, and signed off its repaired
+variant with ``signoff run signoff/vsw_top.toml --record`` (10 threads) on
+commit 8fa7275. Every stage read the views of the tile's second routing run,
+whose database the release run rebuilt byte for byte. Against the release
+run it has four changes:
+
+- the scan inputs' setup paths are false in functional mode, with a proof in
+  the flat timing check (``constraints/vsw_top_func.sdc``), and their
+  functional crossing is listed as static (``signoff/vsw_top.toml``);
+- the clock tree of the changes above: clock gates and tiles balanced to the
+  register mean, a buffer at each tile's clock pin, macro leaves of at most
+  two sinks;
+- one more M6 pair of the core grid along each edge of the spine, 1 um
+  inside its first and last full-width rows (``flow/vsw_top/pdn.tcl``);
+- ``top-final`` now ends in the repair stage on the routed database (flow
+  variant ``eco``), which repairs slew and capacitance, then setup with a
+  5 ps margin, then hold with an 8 ps margin.
+
+Figures at the slow corner, hold at the fast corner unless named. Those up
+to the base variant's final report are the flow's.
+
+=====================================  ==================================
+Stage                                  Fifth run
+=====================================  ==================================
+Setup after the tree (estimated)       -24.9 ps, TNS -67.6 ps
+Hold after the tree (estimated)        -4.0 ps slow, +9.1 ps fast
+Hold buffers of the tree stage         3,973
+Global route, before its repair        -137.4 ps over 203 endpoints
+Global route, after its repair         -22.0 ps, TNS -26.0 ps
+Global route wire, time                648,024 um, 16.5 min
+Detailed route markers by pass         10,104, 1,643, 1,153, 14, 7, 7, 0
+Detailed route time                    68.6 min on 12 threads
+Base variant, final report             setup -59.1 ps (TNS -454.4 ps);
+                                       hold -12.0 ps slow, -18.5 ps fast
+Repair stage: slew and capacitance     331 pins; 133 cells resized,
+                                       51 buffers
+Repair stage: setup                    15 cells resized (9 to a faster
+                                       threshold), 6 buffers; -40.1 ps
+                                       estimated
+Repair stage: hold                     203 endpoints, 181 buffers
+Repair stage: routing                  430 cells new, resized or moved,
+                                       849 nets routed again; markers
+                                       4,292, 346, 296, 4, 0
+Repair stage, time                     67 min on 10 threads, report and
+                                       GDS included
+Repaired variant, final report         setup -37.7 ps (TNS -104.9 ps);
+                                       hold +8.9 ps slow, +0.6 ps fast
+=====================================  ==================================
+
+The sign-off run on the repaired variant ended in SIGNOFF FAIL with 24
+checks passed. The design rule deck passed on the 269 windows it drew, as
+did LVS, routing, equivalence, crossings (with the scan inputs' static
+entry), structure, the bench and mutants. Timing is as follows.
+
+=====================================  ==================================
+Sign-off figure                        Fifth run, repaired variant
+=====================================  ==================================
+Setup, functional, SS                  -37.7 ps, 12 of 9,755 endpoints,
+                                       -101 ps in all
+Setup, functional, TT and FF           +88.2 ps, +134.2 ps
+Setup, shift, SS                       +6,371 ps
+Hold, SS, TT, FF (both modes)          +8.9 ps, +12.6 ps, +0.6 ps
+Slew limit at SS                       19 pins over, worst 360 ps
+Clock pin slew at TT                   44 of 3,653 pins over 60 ps,
+                                       worst 173.4 ps
+Port-register skew at SS               6 of 406 over 45.5 ps, worst
+                                       51.7 ps
+Cell area, wire                        3,388.3 um2, 596,670 um
+Excepted endpoints                     17 (the scan inputs' SI pins)
+=====================================  ==================================
+
+The setup misses, by group:
+
+- ``u_merge.tile_grant[15]`` and ``[14]`` to ``u_tile3/wo_grant``
+  (-37.7 and -19.8 ps). The grant flops hang on
+  ``clkbuf_leaf_41_clk_regs``, which the register tree reaches through a
+  repair buffer and a long wire (126.6 ps for that stage), so they launch
+  826 ps after the edge at SS; the register mean after the tree was
+  737.6 ps. ``u_tile3``'s clock pin, behind one delay buffer, is reached at
+  407.5 ps, against 462.7 ps that the tree stage estimated. The next tree
+  needs the leaves of the spine's far end fed without such a wire, or the
+  grant flops of each tile on a branch aimed at that tile.
+- ``u_cfg.write_word[9]`` to the pointer SRAM's write data (-18.5 ps). The
+  input of the SRAM's own clock buffer, which the flow hangs on the register
+  tree after the tree is built, sees 360 ps of slew, the worst slew of the
+  top; the same wire is one of the 19 slew misses.
+- ``u_tile7`` to a merge clock gate (-7.8 ps) and ``m_axi_wready`` to the
+  write data register (-4.4 ps).
+
+The repair stage took the slew misses from 331 to 19 and hold from
+-18.5 ps to +0.6 ps at the fast corner. Its setup repair moved the worst
+path only from -41.7 to -37.7 ps, since that path's loss lies in the clock
+tree. The clock pin slew of 44 registers at TT (173.4 ps worst, on
+``u_drain.notify_valid``) and the port-register skew of 6 AXI4 registers
+were not analysed further in this run.
+
+The run also failed the levels check. While it ran, ``make
+check-floorplan-final`` called the tile's finish, and the stock finish
+merges the GDS again on every call, so the tile's GDS was new and no
+sign-off run of the tile had judged it. Sign-off could then not take the
+tile's power from the tile's own run either, and counted the tiles with
+what their views state. The tile's sign-off was run again on that GDS
+(``signoff run signoff/vsw_tile.toml``, 11 threads, 16 min) and ended in
+SIGNOFF PASS with 28 checks, its figures within the record. Since commit
+e851c80, ``tile-final`` and ``top-finish`` keep a GDS whose database is up
+to date.
+
+The project's checks on the repaired variant: scan flush through all 17
+chains and 58,853 flops (``make check-scan-top``), the floorplan targets
+on the routed top (1,357 items, ``make check-floorplan-final``), the SLVT
+share (tile 9.74%, top 2.74%, all levels 9.21%, ``make checks``) and the
+virus toggle ratio (1.913, ``make check-toggle``) pass. Flat timing (``make
+check-flat``) fails in the functional session at the slow corner:
+
+- ``u_merge.tile_grant[15]`` into ``u_tile3``'s output-queue data flops
+  reads -93.4 ps flat (170 endpoints), 55.7 ps worse than the top's
+  sign-off through the tile's view. The top's wire into the tile's input
+  buffer arrives with 187 ps of slew, and the flat path takes 110.6 ps to
+  the buffer's output, which the view's setup time does not fully carry.
+- The top to ``u_tile7`` reads -17.1 ps and ``u_tile7`` to the top
+  -18.2 ps.
+- The functional session at the fast corner and both shift sessions pass,
+  and hold passes in all four (+0.6 ps at the fast corner).
+- In both functional sessions the proof of the scan inputs' false setup
+  paths holds: 17 ports reach 17 scan flops' SI pins, each with its scan
+  enable at the constant 0.
+
+Static drop was judged again with the tiles' own power, after the tile's
+sign-off ran anew (``signoff run signoff/vsw_top.toml --only
+levels,power,ir --record``, 8 threads). The virus workload then draws
+111.8 mW, and levels passes. The drop is 2.32% on VDD and 2.27% on VSS
+against 2.0%, where the release run read 2.97% and 3.53%. The rows at the
+spine's edges no longer hold the worst drop: it lies at the supply pins of
+the buffer SRAMs ``u_wcb.u_bank1`` and ``u_bank2`` in the middle of the
+spine (maps in ``runs/img``). Without the tiles' power, the full sign-off
+run had read 2.26% and 2.24%. The next grid needs more strap metal over and
+between the buffer SRAMs, whose own grid the run left as it was.

@@ -15,36 +15,36 @@ built in ASAP7 for 1.1 GHz as a top level with eight hardened copies of one
 **Status: not signed off.** `make -k signoff` has run once from a clean
 clone (release run, commit c7a0058). It rebuilt both levels from the RTL to
 GDS with no router marker, ran the project's checks and wrote the hand-off
-views. The tile's full `signoff run` ends in SIGNOFF PASS, with the same
-figures as its second routing run. The top's ends in SIGNOFF FAIL with 24
-checks passed, among them the design rule check on the windows that it
-draws, LVS, equivalence, crossings and the port-register skew. The open
-items are listed in `signoff/pending`:
+views. The tile's full `signoff run` ends in SIGNOFF PASS. The top was then
+run again from synthesis to GDS on the current flow (fifth top run, flow of
+commit 122e061, `make top-final`), which now ends in a repair stage on the
+routed database. Its full `signoff run` (commit 8fa7275) ends in SIGNOFF
+FAIL with 24 checks passed, among them the design rule check on the windows
+that it draws, LVS, equivalence, crossings and routing. The open items are
+listed in `signoff/pending`:
 
-- the top misses setup by 179.7 ps on the scan inputs of the outer tiles,
-  which stand in the middle channel against the half-cycle budget of
-  functional mode, and by up to 48.8 ps on three internal paths; hold
-  misses by 4.0 ps at most;
-- 10 register clock pins see up to 106.5 ps of slew against 60 ps, and 288
-  pins miss the slew limit on extracted wires;
-- the top's static IR drop is 2.97% on VDD and 3.53% on VSS at the bumps,
-  against 2.0%;
-- flat timing across the hierarchy fails on the same scan input paths, at
-  -281.9 ps over 193 endpoints, and on hold by 4.0 ps at the fast corner;
+- the top misses setup by 37.7 ps on 12 endpoints, from the merge's grant
+  flops into `u_tile3`, whose clock leaf the tree reaches late; hold passes
+  at every corner;
+- 44 register clock pins see up to 173.4 ps of slew against 60 ps, 6 port
+  registers lie up to 51.7 ps from their mean against 45.5 ps, and 19 pins
+  miss the 320 ps slew limit on extracted wires;
+- the top's static IR drop is 2.32% on VDD and 2.27% on VSS at the bumps,
+  against 2.0%, worst at the buffer SRAMs in the middle of the spine;
 - the write master keeps full rate for a B round trip of up to 126 cycles,
   against the 128 cycles of the plan (0.985 beats per cycle at 128).
 
-The top's sign-off run also fails its record check, because its figures
-differ from those recorded for the third top run in `runs/signoff.csv`,
-which this run did not rewrite.
+That sign-off run also failed its levels check, because a make target
+called during the run merged the tile's GDS again, so that no sign-off run
+of the tile had judged the new file. The tile's sign-off was run again on
+it, and the flow now keeps a finished level's GDS (top routing run, fifth
+top run).
 
-The flow has changed since the release run, and the changes have been run
-only to the clock tree or global route (top routing run, changes for the
-next run). The clock tree now balances the clock gates and the tiles to the
-register mean and gives each tile's clock pin a buffer of its own, and the
-slew and hold repair on the routed top (`make top-eco`) repairs slew first.
-A denser supply grid and scan inputs under each tile column were tried and
-reverted.
+The functional mode declares the scan inputs' setup paths false: with
+`scan_en` low they reach only deselected scan inputs of the chains' first
+flops, which the flat timing check proves on the routed netlists. This
+removed the release run's worst miss (-179.7 ps on the scan inputs of the
+outer tiles).
 
 ![Routed top](runs/img/vsw_top_routed.png)
 
@@ -65,18 +65,18 @@ the run that gave it and the commit it was run on.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, setup at SS (placed, before the tree) | 909 ps, WNS >= -45 ps at placement | tile +9.9 ps, top +5.7 ps | tile placement run, 259176f; top placement run, 20c4bfb |
-| Setup and hold at SS and FF, extracted, 5% OCV | slack >= 0 in every mode | tile setup +18.7 ps (SS), hold +1.1 ps (FF); top setup -179.7 ps (SS), hold -0.3 ps (SS) and -4.0 ps (FF) | release run, c7a0058 |
+| Setup and hold at SS and FF, extracted, 5% OCV | slack >= 0 in every mode | tile setup +18.7 ps (SS), hold +1.1 ps (FF); top setup -37.7 ps (SS), hold +0.6 ps (FF) | tile: release run, c7a0058; top: fifth top run, 122e061 (signed off on 8fa7275) |
 | Throughput, sustained workload | >= 1.0 primitives per cycle | 1.0000 | bench `test=workload`, 1554568 (CI) |
 | Coded density, sustained workload | 0.75 to 0.999 bits per bin per primitive | 0.9489 | bench `test=workload`, 1554568 (CI) |
 | Word latency without contention | <= 16 cycles | 12 cycles, one word in each tile | `make check-latency`, 54cdd9b |
 | Tile cells | <= 52,000 (planned 26,000) | 33,220 after synthesis | tile sizing run, 259176f |
 | Top cells (own logic) | <= 28,000 (planned 14,000) | 16,707 after synthesis, 13 macros included | top placement run, 20c4bfb |
-| SLVT share | <= 32% of cells | tile 9.74%, top 3.09%, all levels 9.22% (routed) | `make check-slvt` in the release run, c7a0058 |
+| SLVT share | <= 32% of cells | tile 9.74%, top 2.74%, all levels 9.21% (routed) | `make checks` on the fifth top run, 122e061 |
 | Tile outline | 2:1 at 58% starting utilization | 139.32 x 69.66 um with scan, 58% at the floorplan | tile routing run (second run), a2d2626 |
 | Tile routing | M1 to M6, no violation | M2 to M6, 0 router and DRC-deck violations | tile routing run (second run), a2d2626; release run, c7a0058 |
-| Scan flush | every chain shifts | tile 4 x 1,725 flops; top 17 chains, 58,853 flops | `make check-scan-tile` and `check-scan-top` on the final netlists of the release run, c7a0058 |
-| Top channels, keep-out, pin sides | <= 10 um, 40 x 40 um, link west, AXI4 east, AXI4-Lite north | met, also on the routed top (1,357 items) | `make check-floorplan`, 6106b1a; `make check-floorplan-final` in the release run, c7a0058 |
-| Static IR drop at virus power | tile <= 0.4%, top <= 2.0% | tile 0.187% VDD, 0.168% VSS; top 2.97% VDD, 3.53% VSS at the bumps (maps in `runs/img/`) | tile routing run (second run), a2d2626; release run, c7a0058 |
+| Scan flush | every chain shifts | tile 4 x 1,725 flops; top 17 chains, 58,853 flops | `make check-scan-tile` on the release run, c7a0058; `make check-scan-top` on the fifth top run, 122e061 |
+| Top channels, keep-out, pin sides | <= 10 um, 40 x 40 um, link west, AXI4 east, AXI4-Lite north | met, also on the routed top (1,357 items) | `make check-floorplan`, 6106b1a; `make check-floorplan-final` on the fifth top run, 122e061 |
+| Static IR drop at virus power | tile <= 0.4%, top <= 2.0% | tile 0.187% VDD, 0.168% VSS; top 2.32% VDD, 2.27% VSS at the bumps (maps in `runs/img/`) | tile routing run (second run), a2d2626; fifth top run, 122e061 (`signoff --only levels,power,ir`, 8fa7275) |
 | Virus toggle rate | >= 1.5 x workload per flop | 1.913 | `make check-toggle`, 51ecb0c; again after the release run, c7a0058 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95%; tile 93.3% and 95% | `signoff --only mutants`, top 1554568, tile 20c4bfb |
 | Control outputs after reset, four-state | no X or Z | none | `make check-reset`, 54cdd9b |
