@@ -31,6 +31,9 @@ listed in `signoff/pending`:
   miss the 320 ps slew limit on extracted wires;
 - the top's static IR drop is 2.32% on VDD and 2.27% on VSS at the bumps,
   against 2.0%, worst at the buffer SRAMs in the middle of the spine;
+- flat timing across the hierarchy fails at -93.4 ps from the same grant
+  flops into `u_tile3`, 55.7 ps worse than sign-off through the tile's
+  view;
 - the write master keeps full rate for a B round trip of up to 126 cycles,
   against the 128 cycles of the plan (0.985 beats per cycle at 128).
 
@@ -39,6 +42,12 @@ called during the run merged the tile's GDS again, so that no sign-off run
 of the tile had judged the new file. The tile's sign-off was run again on
 it, and the flow now keeps a finished level's GDS (top routing run, fifth
 top run).
+
+The fifth run used the targets that `make -k signoff` calls (`top-final`,
+the sign-off command, `check-floorplan-final`, `checks`, `check-scan-top`,
+`check-flat`, `check-toggle`, `handoff`), each started by hand on the
+existing tile. `make -k signoff` itself has not been run from a clean clone
+since the release run.
 
 The functional mode declares the scan inputs' setup paths false: with
 `scan_en` low they reach only deselected scan inputs of the chains' first
