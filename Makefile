@@ -40,11 +40,13 @@ tile-route:
 	$(TILE_FLOW) route
 
 # The stock flow's finish merges the GDS again on every call, even when
-# nothing has changed, and a GDS written anew is one that no sign-off run has
-# judged (the levels check of the top then fails). The finish runs only when
-# the final database is out of date or the GDS is missing.
+# nothing has changed, because the GDS depends on the phony check-klayout,
+# and a GDS written anew is one that no sign-off run has judged (the levels
+# check of the top then fails). The finish runs only when the GDS, taken
+# without that phony step, is missing or older than anything it is made
+# from: the final database, or a macro's GDS such as the tile's in the top.
 # $(call FINISH,FLOW,RESULTS), FLOW naming the level's flow command
-FINISH = if [ -f $(2)/6_final.gds ] && $($(1)) -q $(2)/6_final.def; then \
+FINISH = if $($(1)) -q -o check-klayout $(2)/6_final.gds; then \
            echo "$(2): finished and up to date, GDS kept"; \
          else \
            $($(1)) finish; \
