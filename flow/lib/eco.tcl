@@ -54,6 +54,10 @@ global_route -start_incremental
 # with a margin: the flow's last such repair ran on global-route estimates,
 # and 204 pins of the third top run missed the slew limit once extracted.
 est::set_parasitics_src placement
+
+# A level's own edits that need the extracted wires, such as the top's
+# tile clocks (ECO_PRE_REPAIR_TCL)
+source_env_var_if_exists ECO_PRE_REPAIR_TCL
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 
 # Setup is repaired on the extracted wires before hold, by sizing, threshold

@@ -70,11 +70,14 @@ top-bumps: top-floorplan
 # the views and the hand-off read this variant.
 TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
 
-$(TOP_FINAL_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/lib/eco.tcl
+TOP_ECO_SCRIPTS = flow/lib/eco.tcl flow/vsw_top/eco_clocks.tcl flow/vsw_top/clock_tree.tcl
+
+$(TOP_FINAL_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_ECO_SCRIPTS)
 	mkdir -p $(foreach folder,objects logs reports results,build/vsw_top/$(folder)/asap7/vsw_top/eco)
 	cp -r build/vsw_top/objects/asap7/vsw_top/base/. build/vsw_top/objects/asap7/vsw_top/eco/
 	$(TOP_ECO_FLOW) ECO_DATABASE=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=5 ECO_SLEW_MARGIN=10 RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_eco run
+	  ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=5 ECO_SLEW_MARGIN=10 \
+	  ECO_PRE_REPAIR_TCL=flow/vsw_top/eco_clocks.tcl RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_eco run
 	$(TOP_ECO_FLOW) do-6_report do-gds
 
 top-eco: top-final
