@@ -17,10 +17,10 @@ from openroad import Design, Tech
 # ----------------------------------------------------------------------------
 
 # A pad joins the M9 straps of its own net wherever it covers them. Each is
-# fed at points 5 um apart along the strap, which puts every point over an
-# M8 strap of one net or the other.
+# fed at points 2.5 um apart along the strap, half the mesh pitch of
+# pdn.tcl, which puts every point over an M8 strap of one net or the other.
 STRAP_LAYER = "M9"
-POINT_STEP = 5.0
+POINT_STEP = 2.5
 
 results = os.environ["RESULTS_DIR"]
 odb_path = os.environ.get("BUMPS_ODB", os.path.join(results, "2_floorplan.odb"))

@@ -13,10 +13,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # The bumps stand on a 50 um checkerboard of VDD and VSS, set in
-# floorplan.tcl. Under every bump, M8 and M9 each hold two straps of either
-# net: VDD 2.5 um before a multiple of 10 um from the bump and VSS 2.5 um
-# after it. The 20 um pad of any bump therefore covers two straps of its
-# own net on each layer.
+# floorplan.tcl. Under every bump, M8 and M9 each hold four straps of
+# either net: VDD 1.25 um before a multiple of 5 um from the bump and VSS
+# 1.25 um after it. The 20 um pad of any bump therefore covers four straps
+# of its own net on each layer. The four buffer SRAMs draw 34 mW of the
+# top's 112 mW on the virus workload, 12 mA each, within 50 um of the
+# spine's middle, and the fifth top run's worst drop (2.32%) lay at their
+# supply pins. With straps of 1.6 um at a 10 um pitch, M8 and M9 gave each
+# net 16% of the area at 0.4 ohm a square; straps of 1.4 um at 5 um give
+# it 28%, and leave 1.1 um between neighbours, over the 1.0 um that the
+# rules ask beside wide metal.
 source $::env(DESIGN_DIR)/floorplan.tcl
 
 set block  [ord::get_db_block]
@@ -24,8 +30,8 @@ set core   [$block getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
 
-set mesh_pitch    10.0
-set mesh_width     1.6
+set mesh_pitch     5.0
+set mesh_width     1.4
 set mesh_spacing  [expr {$mesh_pitch / 2 - $mesh_width}]
 set mesh_x_offset [expr {fmod($bump_x - $mesh_pitch / 4 - $core_x + 10 * $mesh_pitch, $mesh_pitch)}]
 set mesh_y_offset [expr {fmod($bump_y - $mesh_pitch / 4 - $core_y + 10 * $mesh_pitch, $mesh_pitch)}]
