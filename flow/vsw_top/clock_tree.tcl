@@ -433,6 +433,64 @@ proc balance_clock_gates { root tag tolerance } {
   return [llength $entries]
 }
 
+# Moves the leaf buffers of a tree's free branch whose registers arrive on
+# average more than a tolerance from the register mean (slow corner), in one
+# direction: late leaves ("late") are fed from up to four buffer levels
+# above their own feed, early ones ("early") from their own feed behind up
+# to four delay buffers, whichever brings their registers nearest the mean.
+# The tree builder left the free registers of the fifth top run spread from
+# 700 to 840 ps at its own estimate, against a mean of 738 ps, and the
+# latest leaf launched the tiles' grant registers 89 ps after the mean once
+# routed (top routing run). Returns the number of leaves moved.
+proc balance_register_leaves { root tag tolerance direction } {
+  set walk    [clock_tree_walk $root]
+  set mean    [register_mean $walk slow]
+  set free    [dict create]
+  if {[dict exists [dict get $walk registers] free]} {
+    foreach name [dict get [dict get $walk registers] free] {
+      dict set free $name 1
+    }
+  }
+  set entries {}
+  foreach leaf [lsort -unique [dict get $walk leaves]] {
+    set input [input_pin $leaf]
+    set names {}
+    foreach iterm [[[output_pin $leaf] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $free [pin_name $iterm]]} {
+        lappend names [pin_name $iterm]
+      }
+    }
+    if {![llength $names]} {
+      continue
+    }
+    set offset [expr {[lindex [spread [lmap name $names {clock_arrival $name slow}]] 0] - $mean}]
+    if {($direction eq "late" && $offset <= $tolerance) || ($direction eq "early" && $offset >= -$tolerance)} {
+      continue
+    }
+    lassign [$leaf getLocation] x y
+    set index [llength $entries]
+    set name  clkbuf_leaf_${tag}_$index
+    if {$direction eq "late"} {
+      lappend entries [dict merge [delay_chain $name clknet_leaf_${tag}_$index $x $y 0] \
+                         [dict create input $input above [tree_feeds [$input getNet] 5] pins $names]]
+    } else {
+      lappend entries [dict merge [delay_chain $name clknet_leaf_${tag}_$index $x $y] \
+                         [dict create input $input above [list [$input getNet]] pins $names]]
+    }
+  }
+
+  if {![llength $entries]} {
+    return 0
+  }
+
+  foreach entry $entries result [choose_feeds $entries $mean] {
+    lassign $result choice arrival
+    puts [format "Register leaf %-36s %4d pins, feed %d above its own, %d delay buffers: %.1f ps against a mean of %.1f ps" \
+            [[[dict get $entry input] getInst] getName] [llength [dict get $entry pins]] {*}$choice $arrival $mean]
+  }
+  return [llength $entries]
+}
+
 # Wires the clock input of an entry (a port-register buffer or a clock
 # gate) to the feed that is a number of levels above its own, or to its own
 # feed behind a number of delay buffers

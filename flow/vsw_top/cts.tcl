@@ -19,20 +19,6 @@ source $::env(BLOCK_SDC)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Clock gates
-# ----------------------------------------------------------------------------
-
-# The builder balances gated branches against the free ones only coarsely:
-# their register means spread from 702 to 800 ps at the slow corner in the
-# third top run, with the link's port gate the latest, which the
-# port-register balance below cannot undo, since it moves a register only
-# within its own branch (top routing run). Gates whose registers lie more
-# than 10 ps from the mean are moved first.
-foreach {root tag} [list $core_root core $cfg_root cfg] {
-  puts "Clock gates moved on the $tag tree: [balance_clock_gates $root $tag 10.0]"
-}
-
-# ----------------------------------------------------------------------------
 # SRAM clocks
 # ----------------------------------------------------------------------------
 
@@ -44,11 +30,19 @@ foreach {root tag} [list $core_root core $cfg_root cfg] {
 # a register's input, and the reads gain the same. The feed, then the size,
 # whose slow-corner arrival lies nearest that target is kept. Each choice is
 # tried on every SRAM at once, because each try needs new parasitics.
+#
+# A feed up the tree can lie far from the SRAM. In the fifth top run the
+# pointer SRAM's buffer hung straight on the register tree's root net and
+# saw 360 ps of slew at its input once routed, over the sign-off's limit,
+# and that wire also set the SRAM's write path (top routing run). A tap
+# buffer therefore stands halfway between the feed's driver and the SRAM's
+# buffer, and each of the two wires spans half the way.
 set sram_lead 40.0
 set walk      [clock_tree_walk $core_root]
 set target    [expr {[register_mean $walk slow] - $sram_lead}]
 set leaves    [dict get $walk leaves]
 set sizes     {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set tap_size  BUFx12_ASAP7_75t_L
 
 set srams [dict create]
 foreach iterm [sram_clock_pins] {
@@ -88,28 +82,50 @@ dict for {sram pins} $srams {
   foreach iterm $pins {
     $iterm connect $net
   }
+  set tap     [place_buffer $tap_size clkbuf_${name}_tap $x $y]
+  set tap_net [odb::dbNet_create $block clknet_${name}_tap]
+  $tap_net setSigType CLOCK
+  [output_pin $tap] connect $tap_net
+  [input_pin $buffer] connect $tap_net
   while {[llength $feeds] < 5} {
     lappend feeds [lindex $feeds end]
   }
-  lappend sram_buffers [dict create sram $sram buffer $buffer pins $pins feeds $feeds]
+  lappend sram_buffers [dict create sram $sram buffer $buffer tap $tap x $x y $y pins $pins feeds $feeds]
 }
 
 proc sram_arrival { pins } {
   return [lindex [spread [lmap iterm $pins {clock_arrival [pin_name $iterm]}]] 0]
 }
 
-proc feed_buffer { buffer net } {
-  [input_pin $buffer] disconnect
-  [input_pin $buffer] connect $net
+# Hangs an SRAM's tap on a feed net, halfway between the net's driver and
+# the SRAM's buffer
+proc feed_tap { entry net } {
+  set tap [dict get $entry tap]
+  [input_pin $tap] disconnect
+  [input_pin $tap] connect $net
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    set tap_x [dict get $entry x]
+    set tap_y [dict get $entry y]
+  } else {
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set tap_x [expr {($driver_x + [dict get $entry x]) / 2}]
+    set tap_y [expr {($driver_y + [dict get $entry y]) / 2}]
+  }
+  $tap setLocation [expr {round($tap_x)}] [expr {round($tap_y)}]
 }
 
 proc size_buffer { buffer master } {
   $buffer swapMaster [[ord::get_db] findMaster $master]
 }
 
+proc input_slew { buffer } {
+  return [get_property [get_pins [pin_name [input_pin $buffer]]] slew_max_rise]
+}
+
 for {set rank 0} {$rank < 5} {incr rank} {
   foreach entry $sram_buffers {
-    feed_buffer [dict get $entry buffer] [lindex [dict get $entry feeds] $rank]
+    feed_tap $entry [lindex [dict get $entry feeds] $rank]
   }
   estimate_parasitics -placement
   foreach entry $sram_buffers {
@@ -121,7 +137,7 @@ for {set rank 0} {$rank < 5} {incr rank} {
   }
 }
 foreach entry $sram_buffers {
-  feed_buffer [dict get $entry buffer] [lindex $best_feed([dict get $entry buffer]) 0]
+  feed_tap $entry [lindex $best_feed([dict get $entry buffer]) 0]
 }
 
 foreach size $sizes {
@@ -144,9 +160,47 @@ estimate_parasitics -placement
 
 foreach entry $sram_buffers {
   set buffer [dict get $entry buffer]
-  puts [format "SRAM %-24s %-18s fed from %-28s clock %.1f ps, target %.1f ps" \
+  set tap    [dict get $entry tap]
+  puts [format "SRAM %-24s %-18s fed from %-28s clock %.1f ps, target %.1f ps, input slew %.1f ps at the tap, %.1f ps at the buffer" \
           [[dict get $entry sram] getName] [[$buffer getMaster] getName] \
-          [[[input_pin $buffer] getNet] getName] [sram_arrival [dict get $entry pins]] $target]
+          [[[input_pin $tap] getNet] getName] [sram_arrival [dict get $entry pins]] $target \
+          [input_slew $tap] [input_slew $buffer]]
+}
+
+# ----------------------------------------------------------------------------
+# Register leaves
+# ----------------------------------------------------------------------------
+
+# Leaves of the free branch more than 20 ps from the register mean are
+# moved once the SRAMs have their feeds, which are chosen on the builder's
+# tree: on leaves moved first, the feeds near the SRAMs lay higher up and
+# clocked them up to 112 ps late. The tiles, clock gates and port
+# registers below are balanced against the mean that results. cfg_clk's
+# tree is small and balanced by the builder.
+#
+# A late leaf fed from higher up loads the nets there, and slows every
+# leaf below them. With late and early leaves moved at once, the early
+# ones' delay buffers were chosen on a tree that the late ones then slowed:
+# on the fifth run's placement the finished tree still held leaves from 695
+# to 822 ps, and further passes of the same kind did not settle. The late
+# leaves are therefore moved first, then the early ones are delayed on the
+# tree that results; a delay buffer takes the place of the leaf on its net
+# and loads it no more.
+puts "Late register leaves moved on the core tree: [balance_register_leaves $core_root late 20.0 late]"
+puts "Early register leaves moved on the core tree: [balance_register_leaves $core_root early 20.0 early]"
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# The builder balances gated branches against the free ones only coarsely:
+# their register means spread from 702 to 800 ps at the slow corner in the
+# third top run, with the link's port gate the latest, which the
+# port-register balance below cannot undo, since it moves a register only
+# within its own branch (top routing run). Gates whose registers lie more
+# than 10 ps from the mean are moved.
+foreach {root tag} [list $core_root core $cfg_root cfg] {
+  puts "Clock gates moved on the $tag tree: [balance_clock_gates $root $tag 10.0]"
 }
 
 # ----------------------------------------------------------------------------
