@@ -50,7 +50,8 @@ top-finish: top-route
 # The final top is the base variant after its repair on the routed database
 # (below), remade when the routed top or the repair script changes
 top-final: top-finish
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_FINAL_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_FINAL_RESULTS)/6_final.odb \
+	  $(TOP_FINAL_RESULTS)/6_final.gds
 
 top-report: top-place
 	$(TOP_FLOW) run RUN_SCRIPT=flow/vsw_top/report.tcl RUN_LOG_NAME_STEM=report
@@ -79,5 +80,11 @@ $(TOP_FINAL_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_fi
 	  ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=5 ECO_SLEW_MARGIN=10 \
 	  ECO_PRE_REPAIR_TCL=flow/vsw_top/eco_clocks.tcl RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_eco run
 	$(TOP_ECO_FLOW) do-6_report do-gds
+
+# The repaired top's GDS holds the tile's GDS too, so it is merged again
+# when the tile's GDS is newer, as the base variant's is (FINISH in the
+# Makefile); the rule above merges it with every repair
+$(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_FINAL_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds
+	$(TOP_ECO_FLOW) do-gds
 
 top-eco: top-final
