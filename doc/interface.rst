@@ -66,12 +66,6 @@ The AXI4-Lite inputs are captured in port flops, except ``s_axil_bready`` and
 never shown for a cycle after its handshake. The AXI4-Lite outputs and ``irq``
 are flops.
 
-The Liberty views of the tile and of the top give each input one setup and
-one hold value, taken at a sharp edge, since they are written without a
-driving cell. Each input but the clocks therefore carries a
-``max_transition`` of 60 ps in every view: the level above keeps the slew at
-the pin within it, and its sign-off checks that it does.
-
 2 Core clock and reset
 ======================
 
