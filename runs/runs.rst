@@ -202,6 +202,16 @@ means that the stage did not reach that figure.
      - 0
      - 632.45 x 200.07 um
      - `Top routing run <top_route.rst>`_, fifth top run
+   * - Top, tile views with a 60 ps input slew limit (reverted)
+     - Global route, stopped
+     - 6cda4ec
+     - -642.2 (11)
+     - \-
+     - \-
+     - 0
+     - \-
+     - 632.45 x 200.07 um
+     - `Top routing run <top_route.rst>`_, sixth top run
 
 The function runs that decided something are recorded in
 `Mutation runs <mutants.rst>`_ and `Virus toggle run <virus_toggle.rst>`_.
@@ -223,3 +233,5 @@ The function runs that decided something are recorded in
     thread.
 (10) Placement parasitics and propagated clocks after the tree's repair;
      hold at the fast corner.
+(11) Global-route parasitics and propagated clocks before the stage's
+     repair, where the run was stopped.

@@ -114,7 +114,41 @@ global_route -end_incremental
 # Routing and fill
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# The router can stop with DRT-1231 (a pin without an access point) on a
+# net that the repair did not touch, once a later pass rips that net up
+# beside a changed cell. Each such pin's net then loses its wire too and
+# the routing runs again, at most three times; any other error, a pin
+# without a routed net, or a fourth stop ends the stage.
+set attempt 0
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {[llength $pins] == 0 || [incr attempt] > 3} {
+    error "ECO detailed routing failed: $message"
+  }
+  foreach {match pin} $pins {
+    set split [string last "/" $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO detailed routing: no cell for pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "ECO detailed routing: pin $pin has no routed net to route again"
+    }
+    odb::dbWire_destroy [$net getWire]
+    puts "ECO routing again, attempt $attempt: pin $pin, net [$net getName] without its wire"
+  }
+}
 if {![design_is_routed]} {
   error "The ECO left nets unrouted"
 }
