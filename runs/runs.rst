@@ -212,6 +212,26 @@ means that the stage did not reach that figure.
      - \-
      - 632.45 x 200.07 um
      - `Top routing run <top_route.rst>`_, sixth top run
+   * - Top, sixth run: tile clocks set on extracted wires, 5 um bump mesh, SRAM clock taps
+     - Repair stage, routing not converged
+     - d0d100e
+     - -10.2 (12)
+     - -10.2 (12)
+     - +4.3 (12)
+     - 0
+     - 736
+     - 632.45 x 200.07 um
+     - `Top routing run <top_route.rst>`_, sixth top run
+   * - Tile, rebuilt from a clean clone
+     - GDS and sign-off
+     - 559567e
+     - +18.7 (6)
+     - 0.0 (6)
+     - +1.1 (6)
+     - 0
+     - 0
+     - 139.32 x 69.66 um
+     - `Top routing run <top_route.rst>`_, sixth top run
 
 The function runs that decided something are recorded in
 `Mutation runs <mutants.rst>`_ and `Virus toggle run <virus_toggle.rst>`_.
@@ -235,3 +255,5 @@ The function runs that decided something are recorded in
      hold at the fast corner.
 (11) Global-route parasitics and propagated clocks before the stage's
      repair, where the run was stopped.
+(12) The flow's final report of the repaired variant, on the extracted
+     wires of a layout that still held 736 router markers.

@@ -654,3 +654,117 @@ the buffer SRAMs ``u_wcb.u_bank1`` and ``u_bank2`` in the middle of the
 spine (maps in ``runs/img``). Without the tiles' power, the full sign-off
 run had read 2.26% and 2.24%. The next grid needs more strap metal over and
 between the buffer SRAMs, whose own grid the run left as it was.
+Sixth top run
+=============
+
+The sixth run rebuilt both levels from a fresh clone of commit 559567e,
+with an empty home folder, on a machine of the same kind as the earlier
+runs'. Against the fifth run the top has these changes:
+
+- the repair stage first sets each tile's clock on the extracted wires
+  (``flow/vsw_top/eco_clocks.tcl``, commit b333920): it measures each tile's
+  clock pin against the register mean less the tile's own latency at the
+  slow corner, and adds delay buffers between the tile's clock buffer and
+  its pin, or takes the last ones out of that chain, within 15 ps;
+- the bump mesh on M8 and M9 has 1.4 um straps at a 5 um pitch in place of
+  1.6 um at 10 um (``flow/vsw_top/pdn.tcl``, commit 0cb20f9), so that each
+  20 um pad covers four straps of its net on each layer, and the bump
+  feed points lie 2.5 um apart (832 VDD and 784 VSS points, commit
+  8bd3d98);
+- each SRAM's clock buffer is fed through a tap buffer halfway between the
+  chosen feed's driver and the SRAM, and register leaves more than 20 ps
+  late or early against the mean are moved up the tree or given delay
+  buffers (``flow/vsw_top/clock_tree.tcl``, commit 705d4c7);
+- the repaired top's GDS is merged again when the tile's GDS is newer
+  (commit 194fa10).
+
+A first attempt at this run, on commit 6cda4ec, gave every non-clock input
+of the tile's views a 60 ps transition limit, so that the top would repair
+the slew into the tiles that made flat timing read 55.7 ps worse than
+sign-off in the fifth run. Placement then inserted some 3,100 more buffers
+than the release run's (5,629 timing-driven and 1,465 slew buffers against
+3,750 and 186), nearly all at the tiles' pin edges, which already hold the
+top's congestion. Global routing needed 30 extra iterations to clear its
+overflow, wire grew to 716,940 um against 648,024 um, and setup read
+-642.2 ps at the start of the stage's repair against -137.4 ps in the fifth
+run. The run was stopped there and the limit reverted (commit 559567e). On
+the fifth run's repaired top, 74 of 1,832 tile inputs see at most 60 ps,
+1,307 see 200 to 400 ps and 431 exceed 320 ps, mostly the broadcast
+primitive bits. The views' single setup values are taken at a sharp edge,
+so they stay optimistic for such inputs, and sign-off through the views
+does not judge the slew at those pins; the flat timing check remains the
+check of those paths.
+
+A second attempt on commit 559567e, on the machine that ran the earlier
+records, was cut off in its detailed routing when that machine was shut
+down; its figures through global route equal this run's.
+
+Run and figures
+---------------
+
+The tile was rebuilt from a fresh clone of commit 559567e (``make
+tile-views``, 14 threads) and came out as in the release run: detailed
+routing passed through 11,878, 1,284, 927, 21, 3, 3 and 0 markers in
+30 min, and its full ``signoff run`` (3 threads, beside the top's flow)
+ended in SIGNOFF PASS with 27 checks, setup +18.7 ps at SS and hold +1.1 ps
+at FF. The top then ran ``make top-final`` on 12 threads. Figures at the
+slow corner, hold at the fast corner unless named; they are the flow's.
+
+=====================================  ==================================
+Stage                                  Sixth run
+=====================================  ==================================
+Setup after the tree (estimated)       -4.8 ps, TNS -8.8 ps
+Hold after the tree (estimated)        -2.5 ps slow, +7.9 ps fast
+Hold buffers of the tree stage         2,563
+Register mean after the tree           733.0 ps slow, 426.2 ps fast
+Register leaves moved                  14 late, 15 early
+Global route                           9 extra iterations, no overflow,
+                                       648,527 um
+Global route, its repair               156 endpoints before; 91 slew
+                                       buffers on 73 nets
+Detailed route markers by pass         10,163, 1,566, 1,159, 27, 7, 7, 0
+Detailed route time                    27.3 min on 12 threads
+Base variant, final report             setup -30.4 ps (TNS -180.5 ps);
+                                       hold -38.4 ps slow, -23.5 ps fast
+Repair stage: tile clocks              target 456.0 ps; u_tile6 from
+                                       396.8 to 459.6 ps (3 delay
+                                       buffers), u_tile7 from 479.1 to
+                                       460.3 ps; u_tile4 stays at
+                                       498.0 ps, u_tile1 at 486.5 ps
+Repair stage: slew, setup, hold        329 slew misses, 127 cells
+                                       resized, 40 buffers; 29 setup
+                                       endpoints, 3 buffers, 17 resized;
+                                       154 hold endpoints, 78 buffers
+Repair stage: routing                  418 cells new, resized or moved,
+                                       826 nets routed again; stopped
+                                       twice with DRT-1231, then 736
+                                       markers left
+Repaired variant, final report         setup -10.2 ps (TNS -10.2 ps);
+                                       hold +10.9 ps slow, +4.3 ps fast
+=====================================  ==================================
+
+The repair stage's detailed routing on commit 559567e stopped in its third
+pass with DRT-1231 (a pin without an access point) on the SE pin of
+``u_axi_wr.g_buffer[1].data[122]``, a scan flop that the repair had not
+changed. Commit d0d100e lets the stage take the wire off the named pin's
+net and route again, at most three times. The stage was run again on that
+commit: the second routing stopped the same way on the SE pin of
+``u_axi_wr.m_axi_wdata[123]``, and the third ran to its last pass with
+736 markers, the same count in 17 passes. Both pins lie on
+scan-enable nets at the east end of the spine. The routing of the new
+cells does not converge there, so the repaired variant is not a clean
+layout, and the top's ``signoff run`` was not started on it. Only the tile
+has a sign-off run on this flow.
+
+What the next run needs: the stage routes new cells beside flops whose
+access points the router keeps from the base variant's routing and does not
+compute again (3,281 pins had their access computed, each time the same
+pins). The access points of the cells beside each new or moved cell should
+be cleared before routing (``clearPrefAccessPoints`` on their pins), so
+that the router computes them against the new neighbours; this was not
+tried in this run.
+
+Not run on this flow: the top's ``signoff run``, the project's checks on
+the final top (flat timing, scan flush, floorplan, SLVT, toggle), the IR
+maps and the hand-off folder. The sign-off figures of the fifth run stay
+the latest for the top.

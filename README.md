@@ -49,6 +49,17 @@ the sign-off command, `check-floorplan-final`, `checks`, `check-scan-top`,
 existing tile. `make -k signoff` itself has not been run from a clean clone
 since the release run.
 
+A sixth top run (top routing run, sixth top run) rebuilt both levels from a
+fresh clone of commit 559567e with the tile clocks set on the extracted
+wires, a 5 um bump mesh on M8 and M9 and SRAM clock taps. The tile came out
+as before and its full `signoff run` passed. The top's repair stage did not
+finish clean: its detailed routing stopped twice with DRT-1231 (a pin
+without an access point) on scan-enable pins beside new cells, and with
+the retry of commit d0d100e it ended with 736 router markers. The top's
+sign-off, the project's checks on it and the hand-off were not run on this
+flow, so the fifth run's figures below stay the latest for the top, and a
+clean-clone `make -k signoff` on the current flow is still open.
+
 The functional mode declares the scan inputs' setup paths false: with
 `scan_en` low they reach only deselected scan inputs of the chains' first
 flops, which the flat timing check proves on the routed netlists. This
