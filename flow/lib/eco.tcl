@@ -135,13 +135,11 @@ while {1} {
     error "ECO detailed routing failed: $message"
   }
   foreach {match pin} $pins {
-    set split [string last "/" $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "ECO detailed routing: no cell for pin $pin"
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "ECO detailed routing: no pin $pin in the block"
     }
-    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    set net [$iterm getNet]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
       error "ECO detailed routing: pin $pin has no routed net to route again"
     }
