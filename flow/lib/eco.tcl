@@ -4,8 +4,8 @@
 
 # Runs in a flow variant of its own. It reads the routed, filled block of
 # the base variant with its extracted parasitics, repairs slew, setup and hold,
-# routes the changed nets again and writes the variant's 6_1_fill.odb, from
-# which the stock final report and GDS steps go on.
+# routes the block again and writes the variant's 6_1_fill.odb, from which
+# the stock final report and GDS steps go on.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DATABASE)
@@ -85,7 +85,8 @@ foreach inst $kept {
 }
 check_placement -verbose
 
-# Every net on a new, resized or moved cell is routed again from scratch
+# Every net on a new, resized or moved cell gets new guides from the
+# incremental global route; the other nets keep their guides
 set nets [dict create]
 set changed 0
 foreach inst [$block getInsts] {
@@ -107,49 +108,62 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO cells new, resized or moved: $changed, nets routed again: [dict size $nets]"
+puts "ECO cells new, resized or moved: $changed, nets with new guides: [dict size $nets]"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------------
 
-# The router can stop with DRT-1231 (a pin without an access point) on a
-# net that the repair did not touch, once a later pass rips that net up
-# beside a changed cell. Each such pin's net then loses its wire too and
-# the routing runs again, at most three times; any other error, a pin
-# without a routed net, or a fourth stop ends the stage.
-set attempt 0
-while {1} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  } message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
+# The router computes the pins' access points afresh in this session, and
+# they need not be those at which the base variant's wires meet the pins.
+# With those wires kept, a later pass that ripped up such a net beside a
+# changed cell found no access point inside its window and stopped with
+# DRT-1231 (sixth top run, on scan-enable pins of cells that the repair had
+# not touched). Every signal wire is therefore destroyed, and the whole
+# block is routed again from its guides, as the base variant was.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
   }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {[llength $pins] == 0 || [incr attempt] > 3} {
-    error "ECO detailed routing failed: $message"
-  }
-  foreach {match pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      error "ECO detailed routing: no pin $pin in the block"
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      error "ECO detailed routing: pin $pin has no routed net to route again"
-    }
-    odb::dbWire_destroy [$net getWire]
-    puts "ECO routing again, attempt $attempt: pin $pin, net [$net getName] without its wire"
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
+puts "ECO signal wires destroyed before routing: $destroyed"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+                  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+
+# Antenna repair after routing, as the base variant's routing step does it
+if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+  set antenna_rounds 0
+  while {$antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {
+    incr antenna_rounds
+    if {![repair_antennas]} {
+      break
+    }
+    detailed_route {*}$route_args
+  }
+}
+
 if {![design_is_routed]} {
   error "The ECO left nets unrouted"
 }
+
+# The router's markers are counted for the log; sign-off's design rule
+# check judges the layout
+set markers 0
+if {[file exists $::env(REPORTS_DIR)/5_eco_drc.rpt]} {
+  set report [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
+  set markers [regexp -all {violation type} [read $report]]
+  close $report
+}
+puts "ECO routing markers left: $markers"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
