@@ -6,6 +6,18 @@ include = "signoff/vsw_tile.limits.toml"
 design  = "designs/vsw_tile.json"
 
 # ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+# The tile's own bench drives the tile's ports and checks the rotating order of
+# its bank requests, which the top's ports leave free. One run has an even tile
+# index and one an odd, because the streams' first positions differ by four.
+[[extra_bench]]
+top      = "vsw_tile_tb"
+files    = ["tb/vsw_rotation_check.sv", "tb/vsw_tile_tb.sv"]
+plusargs = ["+tile=0 +seed=1", "+tile=7 +seed=8"]
+
+# ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
 

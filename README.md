@@ -98,7 +98,7 @@ the run that gave it and the commit it was run on.
 | Top channels, keep-out, pin sides | <= 10 um, 40 x 40 um, link west, AXI4 east, AXI4-Lite north | met, also on the routed top (1,357 items) | `make check-floorplan`, 6106b1a; `make check-floorplan-final` on the fifth top run, 122e061 |
 | Static IR drop at virus power | tile <= 0.4%, top <= 2.0% | tile 0.187% VDD, 0.168% VSS; top 2.32% VDD, 2.27% VSS at the bumps (maps in `runs/img/`) | tile routing run (second run), a2d2626; fifth top run, 122e061 (`signoff --only levels,power,ir`, 8fa7275) |
 | Virus toggle rate | >= 1.5 x workload per flop | 1.913 | `make check-toggle`, 51ecb0c; again after the release run, c7a0058 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95%; tile 93.3% and 95% | `signoff --only mutants`, top 1554568, tile 20c4bfb |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95%; tile 96.7% and 100% with its own bench for the request order (93.3% on the top's bench alone, the release figure) | `signoff --only mutants`, top 1554568; tile with its own bench (mutation runs, request order of the tile) |
 | Control outputs after reset, four-state | no X or Z | none | `make check-reset`, 54cdd9b |
 
 ## Tools
