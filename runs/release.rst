@@ -1,8 +1,159 @@
-===========
-Release run
-===========
+============
+Release runs
+============
 
-``make -k signoff`` ran once from a fresh clone of commit c7a0058 in an
+``make -k signoff`` has run twice from a fresh clone, each time in an empty
+folder with an empty home folder and only the tools' paths set, as ``make
+-k signoff NUM_CORES=14 SIGNOFF_CORES=14``. The second run is the latest
+state of both levels.
+
+Second release run
+==================
+
+The run was made in two parts. The first, ``make top-finish
+NUM_CORES=14`` on a fresh clone of commit 388a9c3, built the tile, its
+views and the top's base variant. The clone was then moved to commit
+a82ff1b, whose changes since 388a9c3 are the repair stage's routing
+(commit 9c812ee), the tile's own bench and documents, none of them an
+input of the part already built. ``make -k signoff NUM_CORES=14
+SIGNOFF_CORES=14`` then found that part up to date and went on from the
+tile's sign-off. Only the flow's own commands ran on the machine during
+the first part; short reads of the finished databases and one trial of the
+repair stage on 8 threads (`Top routing run <top_route.rst>`_, seventh top
+run) shared it during the second.
+
+The table lists each part of the run with its wall time.
+
+=====================================  ==========  ===========================
+Part                                   Time        Result
+=====================================  ==========  ===========================
+Tile, synthesis to GDS                 45 min      0 router markers
+Tile views, one corner per session     1 min       LEF and three Liberty views
+Top, synthesis to placement            6 min
+Top, clock tree                        4 min
+Top, global route and repair           7 min       no overflow
+Top, detailed routing                  26 min      0 router markers
+Top, fill, GDS and final report        8 min
+Tile sign-off                          11 min      SIGNOFF PASS
+Top, repair stage                      33 min      0 router markers
+Top, repaired variant's report, GDS    7 min
+Top sign-off                           34 min      SIGNOFF FAIL
+Project checks                         26 min      FLAT FAIL, the rest passed
+Top views, hand-off folder             2 min       both levels' views
+Whole run                              3 h 30 min  make stopped with errors
+=====================================  ==========  ===========================
+
+Tile
+----
+
+The tile came out as in the first release run and the sixth top run.
+Detailed routing passed through the same marker counts (11,878, 1,284, 927,
+21, 3, 3 and 0), and its full ``signoff run`` passed with 27 checks, setup
++18.7 ps at SS, hold +1.1 ps at FF and 7.31 mW on the virus workload.
+
+.. code-block:: text
+
+   SIGNOFF PASS vsw_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+Top
+---
+
+This is the seventh top run. Its flow figures and the cause of its slew
+misses are in the `Top routing run <top_route.rst>`_. The full ``signoff
+run`` on the repaired variant ended as below.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2042 s
+   PASS  lvs          7 of 7 items passed, 806 s
+   PASS  routing      6 of 6 items passed, 961 s
+   OPEN  slack        33 of 36 items passed, 398 s
+         fail setup/func/SS: -0.010343 ns (at least 0), u_merge.tile_grant[29]$_SDFF_PN0_/QN to u_tile7/wo_grant[1]; 4 of 9755 endpoints miss
+         fail hold/func/FF: -0.006001 ns (at least 0), u_drain.read_mask[1]$_DFF_P_/QN to u_drain.line_strb[7]$_DFF_P_/D; 1 of 9772 endpoints miss
+   OPEN  clocks       13 of 16 items passed, 602 s
+   OPEN  electrical   7 of 13 items passed, 397 s
+   FAIL  ir           2 of 3 items passed, 1036 s
+         fail pending/*: nothing fails under the pending row vsw_top:ir: remove the row
+   FAIL  record       16 of 17 items passed, 0 s
+         fail setup_slack_ns: -0.010343, recorded as -0.037663 (within 0.0182)
+   SIGNOFF FAIL vsw_top (not signed off): 24 passed; failed: ir, record; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The static drop now meets its limit, at 1.909% on VDD and 1.897% on VSS
+against 2.0%, with the 5 um bump mesh of commit 0cb20f9. The ir check
+failed only because its pending row still stood, and the row has been
+removed. The record check failed on the new setup slack. The slack
+figures were recorded afterwards in the same clone with ``signoff run
+signoff/vsw_top.toml --only slack --record``, which wrote setup -10.3 ps
+and hold -6.0 ps to ``runs/signoff.csv``. The open items are compared with
+the fifth top run below.
+
+=========================  ===============================  ===============================
+Check                      Fifth top run                    Second release run
+=========================  ===============================  ===============================
+Setup at SS                -37.7 ps, 12 endpoints           -10.3 ps, 4 endpoints
+Hold                       passes                           -6.0 ps at FF, 1 endpoint
+Register clock pin slew    173.4 ps at TT, 44 pins          126.0 ps at TT, 32 pins
+Port-register skew         51.7 ps, 6 registers             52.1 ps, 2 registers
+Slew limit, SS             19 pins, worst 360 ps            67 pins, worst 379.9 ps
+Static drop                2.32% VDD, 2.27% VSS             1.909% VDD, 1.897% VSS
+Flat timing, setup         -93.4 ps, 170 endpoints          -96.8 ps, 213 endpoints
+=========================  ===============================  ===============================
+
+The worst setup path still starts at the merge's grant flops, now into
+``u_tile7``. The tile clock setter took ``u_tile7`` from 479.1 to 460.3 ps,
+and the path that was worst in the fifth run, into ``u_tile3``, no longer
+misses. The hold miss and the new slew misses come from routing every net
+again after the repair, which moved slack and slew by more than the
+stage's margins of 8 ps and 10%. The routed top is shown in
+``runs/img/vsw_top_routed.png`` and its drop maps in ``runs/img``.
+
+Checks
+------
+
+The project's checks ran on the final databases of both levels. The
+latency, reset, SLVT, scan and flat timing checks were also seen to reject
+their bad inputs in the same run. ``make signoff`` does not call the
+floorplan and toggle checks' own bad-input targets, so those two were not
+tried on a bad input here.
+
+=====================================  =====================================
+Check                                  Result
+=====================================  =====================================
+Word latency                           PASS, 12 cycles, limit 16
+Control outputs after reset            PASS, 10 outputs known
+SLVT share                             PASS, tile 9.74%, top 2.74%, all 9.21%
+Floorplan, pins, scan stitching        PASS, tile 857 items, top 1,357 items
+Scan flush, tile                       PASS, 4 chains, 6,900 flops
+Scan flush, top                        PASS, 17 chains, 58,853 flops
+Flat timing                            FAIL, see below
+Virus toggle rate                      PASS, 1.913 times the workload's
+Drop maps                              drawn, tile 0.187% and 0.168%, top
+                                       1.909% and 1.897%
+=====================================  =====================================
+
+Flat timing reads setup at -96.8 ps over 213 endpoints at the slow corner,
+from ``u_merge.tile_grant[29]`` into ``u_tile7``'s output-queue data
+flops, 86.5 ps worse than sign-off through the tile's view from the same
+flop. The views' single setup values are taken at a sharp edge, and the
+grant wires into the tiles are long, so the views stay optimistic there.
+Hold reads -6.0 ps at the fast corner in both modes at the same endpoint
+as sign-off, and at least +5.1 ps across the tile boundaries. The shift
+session at the slow corner passes.
+
+Not run or not judged
+---------------------
+
+- Sign-off found no locked limits beside the clone's folder, so its lock
+  check was not applicable in this run, as in the first.
+- The tile's own bench counts toward the tile's mutation figure in this
+  run but not at a release, where the tile's draw stands at 28 of 30.
+- The hand-off views of the top were written from the repaired variant,
+  one corner per session, and were not read back by another tool.
+
+First release run
+=================
+
+``make -k signoff`` ran from a fresh clone of commit c7a0058 in an
 empty folder, with an empty home folder and only the tools' paths set, as
 ``make -k signoff NUM_CORES=14 SIGNOFF_CORES=14``. It rebuilt both levels
 from the RTL to GDS, ran ``signoff run`` on each, the project's checks on
@@ -13,7 +164,7 @@ A first attempt with ``make -j2`` was stopped within a minute, because the
 stock flow then ran its synthesis step twice at once into the same files.
 
 Stages
-======
+------
 
 The table lists each part of the run with its wall time.
 
@@ -35,7 +186,7 @@ Whole run                              5 h 29 min  make stopped with errors
 =====================================  ==========  ===========================
 
 Tile
-====
+----
 
 The tile came out as in its second routing run. Detailed routing passed
 through the same marker counts (11,878, 1,284, 927, 21, 3, 3 and 0), and
@@ -44,7 +195,7 @@ sign-off read the same figures: setup +18.7 ps at the slow corner, hold
 the virus workload. Its sign-off run passed with 27 checks.
 
 Top
-===
+---
 
 This is the fourth top run, and the first with the spine bands for the link
 and AXI4 registers and with the scan inputs' functional budgets in the
@@ -104,7 +255,7 @@ Path group                                        Endpoints  Worst
 The routed top is shown in ``runs/img/vsw_top_routed_release.png``.
 
 Checks
-======
+------
 
 The project's checks ran on the final databases of both levels. Each
 check that passed below was also seen to reject its bad input in the same
@@ -138,7 +289,7 @@ sign-off, with the tile at 0.187% on VDD and 0.168% on VSS and the top at
 2.967% and 3.529%.
 
 Not run or not judged
-=====================
+---------------------
 
 - Sign-off found no locked limits beside the clone's folder, so its lock
   check was not applicable in this run. It passed in the tile's full

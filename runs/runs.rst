@@ -141,7 +141,7 @@ means that the stage did not reach that figure.
      - 0
      - 0
      - 139.32 x 69.66 um
-     - `Release run <release.rst>`_
+     - `Release runs <release.rst>`_, first release run
    * - Top, spine bands and scan input budgets, release run
      - GDS and sign-off
      - c7a0058
@@ -151,7 +151,7 @@ means that the stage did not reach that figure.
      - 0
      - 0
      - 632.45 x 200.07 um
-     - `Release run <release.rst>`_
+     - `Release runs <release.rst>`_, first release run
    * - Top, clock gates and tiles balanced, tree stage alone
      - Clock tree
      - 380dd33 (9)
@@ -232,6 +232,26 @@ means that the stage did not reach that figure.
      - 0
      - 139.32 x 69.66 um
      - `Top routing run <top_route.rst>`_, sixth top run
+   * - Top, seventh run (second release run): repair stage routes every net again
+     - GDS and sign-off
+     - a82ff1b
+     - -10.3 (6)
+     - -26.5 (6)
+     - -6.0 (6)
+     - 0
+     - 0
+     - 632.45 x 200.07 um
+     - `Release runs <release.rst>`_, second release run
+   * - Tile, second release run
+     - GDS and sign-off
+     - 388a9c3
+     - +18.7 (6)
+     - 0.0 (6)
+     - +1.1 (6)
+     - 0
+     - 0
+     - 139.32 x 69.66 um
+     - `Release runs <release.rst>`_, second release run
 
 The function runs that decided something are recorded in
 `Mutation runs <mutants.rst>`_ and `Virus toggle run <virus_toggle.rst>`_.

@@ -22,10 +22,10 @@ vsw_top,core_area_um2,117741
 vsw_top,die_area_um2,126534
 vsw_top,excepted_endpoints,17
 vsw_top,exceptions,3
-vsw_top,hold_slack_ns,0.000558
+vsw_top,hold_slack_ns,-0.006001
 vsw_top,period_ns,0.909
 vsw_top,power_mw,111.759
-vsw_top,setup_slack_ns,-0.037663
+vsw_top,setup_slack_ns,-0.010343
 vsw_top,synth_cells,16694
 vsw_top,timed_endpoints,20009
 vsw_top,wire_length_um,596671

@@ -768,3 +768,86 @@ Not run on this flow: the top's ``signoff run``, the project's checks on
 the final top (flat timing, scan flush, floorplan, SLVT, toggle), the IR
 maps and the hand-off folder. The sign-off figures of the fifth run stay
 the latest for the top.
+
+Seventh top run
+===============
+
+The seventh run is the second release run (`Release runs <release.rst>`_).
+It rebuilt both levels from a fresh clone of commit 388a9c3 to the top's
+base variant, and then went on from commit a82ff1b, whose only flow change
+is the repair stage's routing (commit 9c812ee).
+
+The sixth run's reading of its routing stop was wrong. The 3,281 pins
+whose access the router computed are those of the unique instances, which
+the router computes in full in every session. The kept wires were the
+cause: they meet each pin where the base variant's access point was, and
+the access points computed afresh need not include that point. Once a
+later pass ripped such a net up beside a changed cell, the pin had no
+access point inside the window and the router stopped with DRT-1231. The
+repair stage now destroys every signal wire after the repair and routes
+the whole block again from its guides, as the base variant's routing did,
+followed by the stock antenna repair. On the stock flow's gcd example with
+19 hold buffers this routed to 0 markers.
+
+Run and figures
+---------------
+
+The tile came out exactly as in the sixth run. The top's figures up to
+global routing equal the sixth run's, since the tree and the global router
+do not depend on the thread count; detailed routing on 14 threads took a
+different course. Figures are at the slow corner, hold at the fast corner
+unless named, and are the flow's.
+
+=====================================  ==================================
+Stage                                  Seventh run
+=====================================  ==================================
+Setup after the tree (estimated)       -4.8 ps, TNS -8.8 ps
+Hold after the tree (estimated)        -2.5 ps slow, +7.9 ps fast
+Global route                           9 extra iterations, no overflow,
+                                       648,528 um
+Detailed route markers by pass         9,942, 1,522, 1,220, 20, 5, 5, 0
+Detailed route time                    26 min on 14 threads
+Base variant, final report             setup -31.0 ps (TNS -154.1 ps);
+                                       hold -35.3 ps slow, -22.5 ps fast
+Repair stage: tile clocks              target 455.8 ps; u_tile6 from
+                                       397.1 to 459.8 ps (3 delay
+                                       buffers), u_tile7 from 479.1 to
+                                       460.3 ps; u_tile4 stays at
+                                       498.7 ps, u_tile1 at 487.3 ps
+Repair stage: slew, setup, hold        331 slew misses, 124 cells
+                                       resized, 43 buffers; 20 setup
+                                       endpoints, 4 buffers, 6 resized;
+                                       152 hold endpoints, 87 buffers
+Repair stage: routing                  395 cells new, resized or moved;
+                                       24,926 signal wires routed again,
+                                       markers 10,107, 1,564, 1,327, 30,
+                                       7, 1, 0 in 30 min; no antenna
+                                       violation
+Repaired variant, final report         setup -10.3 ps (TNS -26.5 ps);
+                                       hold +8.6 ps slow, -6.0 ps fast
+=====================================  ==================================
+
+The top's full ``signoff run`` on the repaired variant ended in SIGNOFF
+FAIL with 24 checks passed, among them drc, lvs, routing, equivalence and
+gate-level simulation. The drop now passes, so the pending row for it
+failed the ir check until it was removed; the other misses are listed in
+the release run's record.
+
+Slew after the second routing
+-----------------------------
+
+Routing every net again moved the wires of long nets. Sign-off finds 67
+pins over the 320 ps slew limit at SS, against 19 in the fifth run. They
+are the drivers and loads of long, lightly loaded nets, mostly broadcast
+bits from an INVx2 to two tiles over 150 to 220 um, and the loads of one
+BUFx10 net with 114 loads (``net10816``). Read by the flow with each
+variant's extracted parasitics, ``_18367_/Y`` (``bc_data[1079]``,
+188.5 um in both variants) goes from 309.6 ps in the base variant to
+379.9 ps in the repaired one. Its wire kept its resistance (3.73 and
+3.62 kOhm in the two SPEF files) but gained a quarter of its capacitance
+(39.9 to 50.3 fF), from closer neighbours after the second routing. The
+loads of ``net10816`` go from 238.9 ps to 348.4 ps while that net's own
+wire changed by under 3%; the cause there was not traced. The repair
+stage judges the nets it changes by placement estimates and leaves the
+others on the base variant's parasitics, so its 10% slew margin did not
+cover a change of this size.

@@ -12,58 +12,38 @@ built in ASAP7 for 1.1 GHz as a top level with eight hardened copies of one
 
 ![Routed tile](runs/img/vsw_tile_routed.png)
 
-**Status: not signed off.** `make -k signoff` has run once from a clean
-clone (release run, commit c7a0058). It rebuilt both levels from the RTL to
-GDS with no router marker, ran the project's checks and wrote the hand-off
-views. The tile's full `signoff run` ends in SIGNOFF PASS. The top was then
-run again from synthesis to GDS on the current flow (fifth top run, flow of
-commit 122e061, `make top-final`), which now ends in a repair stage on the
-routed database. Its full `signoff run` (commit 8fa7275) ends in SIGNOFF
-FAIL with 24 checks passed, among them the design rule check on the windows
-that it draws, LVS, equivalence, crossings and routing. The open items are
-listed in `signoff/pending`:
+**Status: not signed off.** `make -k signoff` has run twice from a clean
+clone. The second release run (`runs/release.rst`, built on commit 388a9c3
+and finished on a82ff1b) rebuilt both levels from the RTL to GDS with no
+router marker, ran the project's checks and wrote the hand-off views in
+3 h 30 min. The tile's full `signoff run` ends in SIGNOFF PASS. The top's
+ends in SIGNOFF FAIL with 24 checks passed, among them the design rule
+check on the windows that it draws, LVS, routing, equivalence, crossings
+and the static drop, which now meets its limit. The open items are listed
+in `signoff/pending`:
 
-- the top misses setup by 37.7 ps on 12 endpoints, from the merge's grant
-  flops into `u_tile3`, whose clock leaf the tree reaches late; hold passes
-  at every corner;
-- 44 register clock pins see up to 173.4 ps of slew against 60 ps, 6 port
-  registers lie up to 51.7 ps from their mean against 45.5 ps, and 19 pins
-  miss the 320 ps slew limit on extracted wires;
-- the top's static IR drop is 2.32% on VDD and 2.27% on VSS at the bumps,
-  against 2.0%, worst at the buffer SRAMs in the middle of the spine;
-- flat timing across the hierarchy fails at -93.4 ps from the same grant
-  flops into `u_tile3`, 55.7 ps worse than sign-off through the tile's
+- the top misses setup by 10.3 ps on 4 endpoints, from the merge's grant
+  flops into `u_tile7` and from the configuration's write word into the
+  pointer SRAM, and hold by 6.0 ps at FF on one endpoint in the drain;
+- 32 register clock pins see up to 126.0 ps of slew against 60 ps, 2 port
+  registers lie 52.1 ps from their mean against 45.5 ps, and 67 pins miss
+  the 320 ps slew limit on extracted wires;
+- flat timing across the hierarchy fails at -96.8 ps from the same grant
+  flops into `u_tile7`, 86.5 ps worse than sign-off through the tile's
   view;
 - the write master keeps full rate for a B round trip of up to 126 cycles,
   against the 128 cycles of the plan (0.985 beats per cycle at 128).
 
-That sign-off run also failed its levels check, because a make target
-called during the run merged the tile's GDS again, so that no sign-off run
-of the tile had judged the new file. The tile's sign-off was run again on
-it, and the flow now keeps a finished level's GDS (top routing run, fifth
-top run).
-
-The fifth run used the targets that `make -k signoff` calls (`top-final`,
-the sign-off command, `check-floorplan-final`, `checks`, `check-scan-top`,
-`check-flat`, `check-toggle`, `handoff`), each started by hand on the
-existing tile. `make -k signoff` itself has not been run from a clean clone
-since the release run.
-
-A sixth top run (top routing run, sixth top run) rebuilt both levels from a
-fresh clone of commit 559567e with the tile clocks set on the extracted
-wires, a 5 um bump mesh on M8 and M9 and SRAM clock taps. The tile came out
-as before and its full `signoff run` passed. The top's repair stage did not
-finish clean: its detailed routing stopped twice with DRT-1231 (a pin
-without an access point) on scan-enable pins beside new cells, and with
-the retry of commit d0d100e it ended with 736 router markers. The top's
-sign-off, the project's checks on it and the hand-off were not run on this
-flow, so the fifth run's figures below stay the latest for the top, and a
-clean-clone `make -k signoff` on the current flow is still open.
+The hold and slew misses come from the repair stage on the routed top,
+which now routes every net again from its guides. Keeping the base
+variant's wires had stopped the router with DRT-1231 in the sixth top run
+(top routing run, seventh top run). The second routing moved slack and
+slew by more than the stage's margins.
 
 The functional mode declares the scan inputs' setup paths false: with
 `scan_en` low they reach only deselected scan inputs of the chains' first
 flops, which the flat timing check proves on the routed netlists. This
-removed the release run's worst miss (-179.7 ps on the scan inputs of the
+removed the first release run's worst miss (-179.7 ps on the scan inputs of the
 outer tiles).
 
 ![Routed top](runs/img/vsw_top_routed.png)
@@ -85,19 +65,19 @@ the run that gave it and the commit it was run on.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, setup at SS (placed, before the tree) | 909 ps, WNS >= -45 ps at placement | tile +9.9 ps, top +5.7 ps | tile placement run, 259176f; top placement run, 20c4bfb |
-| Setup and hold at SS and FF, extracted, 5% OCV | slack >= 0 in every mode | tile setup +18.7 ps (SS), hold +1.1 ps (FF); top setup -37.7 ps (SS), hold +0.6 ps (FF) | tile: release run, c7a0058; top: fifth top run, 122e061 (signed off on 8fa7275) |
+| Setup and hold at SS and FF, extracted, 5% OCV | slack >= 0 in every mode | tile setup +18.7 ps (SS), hold +1.1 ps (FF); top setup -10.3 ps (SS), hold -6.0 ps (FF) | second release run, a82ff1b |
 | Throughput, sustained workload | >= 1.0 primitives per cycle | 1.0000 | bench `test=workload`, 1554568 (CI) |
 | Coded density, sustained workload | 0.75 to 0.999 bits per bin per primitive | 0.9489 | bench `test=workload`, 1554568 (CI) |
 | Word latency without contention | <= 16 cycles | 12 cycles, one word in each tile | `make check-latency`, 54cdd9b |
 | Tile cells | <= 52,000 (planned 26,000) | 33,220 after synthesis | tile sizing run, 259176f |
 | Top cells (own logic) | <= 28,000 (planned 14,000) | 16,707 after synthesis, 13 macros included | top placement run, 20c4bfb |
-| SLVT share | <= 32% of cells | tile 9.74%, top 2.74%, all levels 9.21% (routed) | `make checks` on the fifth top run, 122e061 |
+| SLVT share | <= 32% of cells | tile 9.74%, top 2.74%, all levels 9.21% (routed) | `make checks` in the second release run, a82ff1b |
 | Tile outline | 2:1 at 58% starting utilization | 139.32 x 69.66 um with scan, 58% at the floorplan | tile routing run (second run), a2d2626 |
-| Tile routing | M1 to M6, no violation | M2 to M6, 0 router and DRC-deck violations | tile routing run (second run), a2d2626; release run, c7a0058 |
-| Scan flush | every chain shifts | tile 4 x 1,725 flops; top 17 chains, 58,853 flops | `make check-scan-tile` on the release run, c7a0058; `make check-scan-top` on the fifth top run, 122e061 |
-| Top channels, keep-out, pin sides | <= 10 um, 40 x 40 um, link west, AXI4 east, AXI4-Lite north | met, also on the routed top (1,357 items) | `make check-floorplan`, 6106b1a; `make check-floorplan-final` on the fifth top run, 122e061 |
-| Static IR drop at virus power | tile <= 0.4%, top <= 2.0% | tile 0.187% VDD, 0.168% VSS; top 2.32% VDD, 2.27% VSS at the bumps (maps in `runs/img/`) | tile routing run (second run), a2d2626; fifth top run, 122e061 (`signoff --only levels,power,ir`, 8fa7275) |
-| Virus toggle rate | >= 1.5 x workload per flop | 1.913 | `make check-toggle`, 51ecb0c; again after the release run, c7a0058 |
+| Tile routing | M1 to M6, no violation | M2 to M6, 0 router and DRC-deck violations | tile routing run (second run), a2d2626; second release run, a82ff1b |
+| Scan flush | every chain shifts | tile 4 x 1,725 flops; top 17 chains, 58,853 flops | `make check-scan-tile` and `check-scan-top` in the second release run, a82ff1b |
+| Top channels, keep-out, pin sides | <= 10 um, 40 x 40 um, link west, AXI4 east, AXI4-Lite north | met, also on the routed top (1,357 items) | `make check-floorplan`, 6106b1a; `make check-floorplan-final` in the second release run, a82ff1b |
+| Static IR drop at virus power | tile <= 0.4%, top <= 2.0% | tile 0.187% VDD, 0.168% VSS; top 1.909% VDD, 1.897% VSS at the bumps (maps in `runs/img/`) | second release run, a82ff1b |
+| Virus toggle rate | >= 1.5 x workload per flop | 1.913 | `make check-toggle`, 51ecb0c; again in the second release run, a82ff1b |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95%; tile 96.7% and 100% with its own bench for the request order (93.3% on the top's bench alone, the release figure) | `signoff --only mutants`, top 1554568; tile with its own bench (mutation runs, request order of the tile) |
 | Control outputs after reset, four-state | no X or Z | none | `make check-reset`, 54cdd9b |
 
