@@ -851,3 +851,14 @@ wire changed by under 3%; the cause there was not traced. The repair
 stage judges the nets it changes by placement estimates and leaves the
 others on the base variant's parasitics, so its 10% slew margin did not
 cover a change of this size.
+
+A trial of wider margins ran the repair stage again on this run's base
+variant on 8 threads, with a 30% slew margin, 20 ps of hold margin and
+15 ps of setup margin in place of 10%, 8 ps and 5 ps. The repair found 941
+slew misses (530 cells resized, 360 buffers) and 1,945 hold endpoints
+(621 buffers), changed 3,126 cells and routed clean (10,219, 1,532, 1,230,
+39, 2, 2 and 0 markers). Its final report read setup -429.2 ps at SS and
+hold +9.9 ps at FF. The worst path leaves ``u_tile3/wo_bank[1]``, which now
+drives 79.8 fF through a long wire to a slew buffer (``wire16362``) placed
+away from the pin, at 504 ps of slew, into a merge clock gate. The wider
+margins were not adopted, and sign-off was not run on the trial.
