@@ -17,10 +17,13 @@ a82ff1b, whose changes since 388a9c3 are the repair stage's routing
 (commit 9c812ee), the tile's own bench and documents, none of them an
 input of the part already built. ``make -k signoff NUM_CORES=14
 SIGNOFF_CORES=14`` then found that part up to date and went on from the
-tile's sign-off. Only the flow's own commands ran on the machine during
-the first part; short reads of the finished databases and one trial of the
-repair stage on 8 threads (`Top routing run <top_route.rst>`_, seventh top
-run) shared it during the second.
+tile's sign-off. The thread counts were fixed, so other work on the
+machine changed only the wall times. During the first part it also ran the
+stock flow's gcd example on one thread, mutation runs of the tile's bench
+on four and a CI dry run at low priority. During the second it ran short
+reads of the finished databases and, for its last 25 minutes, one trial
+of the repair stage on 8 threads (`Top routing run <top_route.rst>`_, seventh top
+run).
 
 The table lists each part of the run with its wall time.
 
