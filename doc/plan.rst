@@ -977,6 +977,12 @@ The workload must give at least 1.0 primitives per cycle and a coded density of
 0.75 to 0.999 bits per bin per primitive. The measured figures are recorded in
 the runs record.
 
+The tile has a testbench of its own (``vsw_tile_tb``), which drives the
+tile's ports with random boxes, grants and line reads. Its checker keeps every
+bin's queued words and waits from the ports and asserts the rotating choice of
+section 7.2 for every bank request and granted word. It runs with an even and
+an odd tile index.
+
 15.2 Own checks
 ---------------
 
