@@ -37,3 +37,12 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------------
+
+# 139.32 x 69.66 um: 2:1 at 58% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max    = 9705.1

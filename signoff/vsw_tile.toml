@@ -99,12 +99,3 @@ reason = "scan flops are swapped and stitched after placement; the RTL declares 
 
 [power]
 workload = "test=virus"
-
-# ----------------------------------------------------------------------------
-# Frozen outline
-# ----------------------------------------------------------------------------
-
-# 139.32 x 69.66 um, fixed at RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max    = 9705.1

@@ -114,3 +114,12 @@ min    = 1.0
 figure = "bench_coded_bits_per_bin"
 min    = 0.75
 max    = 0.999
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------------
+
+# 632.448 x 200.070 um: two rows of four tiles about the spine
+[[goal]]
+figure = "die_area_um2"
+max    = 126534.0

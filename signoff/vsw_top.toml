@@ -107,12 +107,3 @@ reason = "scan input, read only by a scan flop's SI pin that scan_en = 0 deselec
 
 [power]
 workload = "test=virus"
-
-# ----------------------------------------------------------------------------
-# Frozen outline
-# ----------------------------------------------------------------------------
-
-# 632.448 x 200.070 um, fixed at RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max    = 126534.0

@@ -53,7 +53,7 @@ which follows from its 5,269 um² of synthesized cells with scan flops at 58%
 starting utilization in a 2:1 core. The top's outline is 632.448 x
 200.070 um (126,534 um²), which follows from two rows of four tiles, the
 50 um spine, the 44 um keep-out gap, 10 um channels and 5.4 um edge
-margins. Both areas are goals of the sign-off configurations. A later RTL
+margins. Both areas are goals of the specification's limits. A later RTL
 change needs a reason from a report, a review or a failing test, named in
 its commit.
 
