@@ -1006,3 +1006,33 @@ Reset                                  A four-state simulation in which no
                                        control output is unknown after reset
 Flat timing                            Setup and hold across the hierarchy
 =====================================  =========================================
+
+15.3 Virus toggle rates
+-----------------------
+
+The toggle check counts the value changes of every flop bit of the RTL over
+each run's steady window and divides them by the flop bits and the cycles. The
+ratio of section 15.2 applies to the whole design. The check also gives the
+rate of each unit group, and a group whose virus rate is below its own
+workload rate is printed as a weakness without failing the check. The rates
+below come from ``make check-toggle`` on the RTL and testbench of the second
+release run (commit a82ff1b), over windows of 2,801 workload cycles and 1,801
+virus cycles, in value changes per flop bit per cycle.
+
+====================  =========================================  =========  ========  ======  =====
+Unit group            Modules                                    Flop bits  Workload  Virus   Ratio
+====================  =========================================  =========  ========  ======  =====
+Edge units            vsw_tile_in, vsw_edge, vsw_edge_terms      12,584     0.2979    0.6173  2.07
+Encoders              vsw_enc                                    6,816      0.0816    0.0864  1.06
+Slot queues           vsw_oq, vsw_slot_queue, vsw_bank_arbiter   37,192     0.0076    0.0079  1.04
+Merge and write path  vsw_merge, vsw_wcb, vsw_drain, vsw_axi_wr  2,399      0.1066    0.1107  1.04
+Others                the remaining modules                      1,335      0.2121    0.6702  3.16
+Whole design                                                     60,326     0.0850    0.1626  1.91
+====================  =========================================  =========  ========  ======  =====
+
+No group falls below its workload rate, so no weakness is printed. The
+encoders, the slot queues and the merge and write path stay within 6% of the
+workload's rate, because both runs code just under one bit per bin per
+primitive and push words at nearly the same rate. The margin of the whole
+design rests on the edge units and on the registers that hold copies of the
+primitive.

@@ -46,3 +46,31 @@ An earlier count reported 1.53 and passed. It was wrong: Verilator's toggle
 count for signals wider than 64 bits adds the changes of one 32-bit word to
 the bits above it, which over-counted the 208-bit link port register about
 3.8 times. The check compiles against a corrected copy of that header.
+
+The check was later extended to print a weakness line for any unit group
+whose virus rate is below its own workload rate. Such a line does not fail the
+check, because the specification binds the whole design only. The write path
+group is now called the merge and write path and holds the same modules. On
+the RTL and bench of the second release run (commit a82ff1b), the extended
+check gave the rates above to four places and printed no weakness. Its lines
+were:
+
+.. code-block:: text
+
+   Unit group              Flop bits   workload      virus    Ratio
+   encoders                     6816     0.0816     0.0864    1.059  below 1.5
+   merge and write path         2399     0.1066     0.1107    1.038  below 1.5
+   whole design                60326     0.0850     0.1626    1.913
+   toggle: whole-design ratio 1.913, at least 1.5
+   TOGGLE PASS
+
+``make check-toggle-selftest`` now has two bad inputs. The workload compared
+with itself fails at a ratio of 1.000. With the two runs swapped, the check
+fails at 0.523 and lists all five groups as weaknesses, for example:
+
+.. code-block:: text
+
+   weakness: encoders: workload 0.0816 is below virus 0.0864 per flop bit per cycle (ratio 0.944)
+
+The rates are counted on the RTL. The activity of the final netlists, which
+the hand-off carries as SAIF, has not been compared with them group by group.

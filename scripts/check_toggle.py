@@ -19,7 +19,7 @@ GROUPS = [
     ("edge units", ["vsw_tile_in", "vsw_edge", "vsw_edge_terms"]),
     ("encoders", ["vsw_enc"]),
     ("slot queues", ["vsw_oq", "vsw_slot_queue", "vsw_bank_arbiter"]),
-    ("write path", ["vsw_merge", "vsw_wcb", "vsw_drain", "vsw_axi_wr"]),
+    ("merge and write path", ["vsw_merge", "vsw_wcb", "vsw_drain", "vsw_axi_wr"]),
 ]
 OTHERS = "others"
 
@@ -50,6 +50,7 @@ parser.add_argument("--workload", default="workload", help="bench test taken as 
 parser.add_argument("--virus", default="virus", help="bench test taken as the power virus")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--reuse", action="store_true", help="keep a bench binary built earlier in the same folder")
+parser.add_argument("--summary", help="JSON record of the table (default: summary.json in --out)")
 options = parser.parse_args()
 
 started = time.monotonic()
@@ -336,27 +337,42 @@ print(f"toggle: steady windows of {workload_cycles} cycles ({options.workload}) 
       f"and {virus_cycles} cycles ({options.virus})")
 print("toggle: rate is value changes per flop bit per clock cycle")
 print()
-print(f"{'Unit group':<14} {'Flop bits':>10} {options.workload:>10} {options.virus:>10} {'Ratio':>8}")
-low_groups = []
+print(f"{'Unit group':<22} {'Flop bits':>10} {options.workload:>10} {options.virus:>10} {'Ratio':>8}")
+below_limit = []
+weaknesses = []
+summary = {"workload": options.workload, "virus": options.virus, "workload_cycles": workload_cycles,
+           "virus_cycles": virus_cycles, "limit": LIMIT, "groups": []}
 for group in group_names + ["whole design"]:
     rate_workload, flop_bits = workload[group]
     rate_virus, _ = virus[group]
     ratio = rate_virus / rate_workload if rate_workload > 0 else float("inf")
     mark = ""
     if ratio < LIMIT:
-        mark = "  below 1.5"
+        mark = f"  below {LIMIT}"
         if group != "whole design":
-            low_groups.append(group)
-    print(f"{group:<14} {flop_bits:>10} {rate_workload:>10.4f} {rate_virus:>10.4f} {ratio:>8.3f}{mark}")
+            below_limit.append(group)
+    if rate_virus < rate_workload and group != "whole design":
+        weaknesses.append((group, rate_workload, rate_virus, ratio))
+    summary["groups"].append({"group": group, "flop_bits": flop_bits, "workload": round(rate_workload, 4),
+                              "virus": round(rate_virus, 4), "ratio": round(ratio, 3)})
+    print(f"{group:<22} {flop_bits:>10} {rate_workload:>10.4f} {rate_virus:>10.4f} {ratio:>8.3f}{mark}")
 print()
 print("toggle: modules per group: " + "; ".join(f"{group}: {', '.join(members)}" for group, members in GROUPS)
       + "; others: the rest")
 print(f"toggle: build {build_seconds:.0f} s, runs {runs_seconds:.0f} s, total {time.monotonic() - started:.0f} s")
 
+# A group that the virus moves less than the workload does is listed, and
+# the verdict still rests on the whole design, which the specification binds
 whole_ratio = virus["whole design"][0] / workload["whole design"][0]
-print(f"toggle: the specification binds the whole-design ratio only; per-group ratios are reported")
-if low_groups:
-    print(f"toggle: groups below {LIMIT}: {', '.join(low_groups)}")
+if below_limit:
+    print(f"toggle: groups below {LIMIT}: {', '.join(below_limit)}")
+for group, rate_workload, rate_virus, ratio in weaknesses:
+    print(f"weakness: {group}: {options.virus} {rate_virus:.4f} is below {options.workload} "
+          f"{rate_workload:.4f} per flop bit per cycle (ratio {ratio:.3f})")
+summary["whole_ratio"] = round(whole_ratio, 3)
+summary["weaknesses"] = [group for group, *_ in weaknesses]
+with open(options.summary or os.path.join(out, "summary.json"), "w") as record:
+    json.dump(summary, record, indent=2)
 if whole_ratio < LIMIT:
     fail(f"whole-design ratio {whole_ratio:.3f} is below {LIMIT}")
 print(f"toggle: whole-design ratio {whole_ratio:.3f}, at least {LIMIT}")
