@@ -238,21 +238,7 @@ signoff-checks: signoff-top
 	done; \
 	exit $$failed
 
-# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist,
-# parasitics and constraints by mode
-HANDOFF = build/handoff
-
-handoff: tile-views top-views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/vsw_tile $(HANDOFF)/vsw_top
-	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(HANDOFF)/vsw_tile/
-	cp $(TILE_VIEW_DIR)/vsw_tile.lef $(TILE_VIEW_LIBS) constraints/vsw_tile_func.sdc constraints/vsw_tile_shift.sdc $(HANDOFF)/vsw_tile/
-	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_FINAL_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.spef $(HANDOFF)/vsw_top/
-	cp $(TOP_VIEW_DIR)/vsw_top.lef $(TOP_VIEW_LIBS) constraints/vsw_top_func.sdc constraints/vsw_top_shift.sdc $(HANDOFF)/vsw_top/
-	cd $(HANDOFF) && for level in vsw_tile vsw_top; do \
-	  mv $$level/6_final.gds $$level/$$level.gds; mv $$level/6_final.v $$level/$$level.v; \
-	  mv $$level/6_final.spef $$level/$$level.spef; done
-	ls -l $(HANDOFF)/*
+# The hand-off is made in scripts/signoff.mk
 
 # ----------------------------------------------------------------------------
 # Pictures for runs/

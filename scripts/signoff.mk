@@ -1,5 +1,5 @@
 # ============================================================================
-# signoff.mk   Flat timing and IR maps after sign-off
+# signoff.mk   Flat timing, IR maps and hand-off after sign-off
 # ============================================================================
 
 FLAT_TILE    ?= build/signoff/vsw_tile
@@ -91,3 +91,39 @@ ir-maps:
 	  python3 scripts/ir_map.py --level $$level --signoff $(IR_FOLDER)/$$level \
 	    --config signoff/$$level.toml $(addprefix --lef ,$(IR_KIT_LEFS)) --out $(IR_PICTURES) || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+HANDOFF          = build/handoff
+HANDOFF_ACTIVITY = build/activity
+HANDOFF_TESTS    = virus workload
+HANDOFF_THREADS ?= 3
+HANDOFF_SAIF     = $(foreach test,$(HANDOFF_TESTS),$(HANDOFF_ACTIVITY)/$(test).saif.gz)
+HANDOFF_NETLISTS = $(TILE_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.v
+
+# The bench on the final netlists of both levels, for the activity of every net
+$(HANDOFF_SAIF) &: $(HANDOFF_NETLISTS) scripts/handoff_activity.py designs/vsw_top.json \
+                   $(wildcard tb/*.sv tb/models/*.sv tests/models/*.v) \
+                   $(foreach test,$(HANDOFF_TESTS),$(wildcard tests/cases/$(test)/*))
+	python3 scripts/handoff_activity.py $(addprefix --netlist ,$(HANDOFF_NETLISTS)) \
+	  $(addprefix --test ,$(HANDOFF_TESTS)) --work $(HANDOFF_ACTIVITY)/work --out $(HANDOFF_ACTIVITY) \
+	  --threads $(HANDOFF_THREADS)
+
+# Signed-off databases of both levels with their views, constraints by mode,
+# the virus and workload vectors with their SAIF, and the drop maps of the
+# sign-off runs. The manifest fails on any missing input and on a GDS that
+# the level's sign-off run did not judge.
+handoff: tile-views top-views $(HANDOFF_SAIF)
+	@test "$(TILE_VIEWS_FROM)" = routed || { echo "handoff: the tile's views must come from the routed tile"; exit 1; }
+	rm -rf $(HANDOFF)
+	for level in vsw_tile vsw_top; do \
+	  python3 scripts/ir_map.py --level $$level --signoff $(IR_FOLDER)/$$level \
+	    --config signoff/$$level.toml $(addprefix --lef ,$(IR_KIT_LEFS)) --out $(HANDOFF)/$$level/ir || exit 1; \
+	done
+	python3 scripts/handoff.py --out $(HANDOFF) --signoff $(IR_FOLDER) \
+	  --level vsw_tile base $(TILE_RESULTS) $(TILE_VIEW_DIR) \
+	  --level vsw_top eco $(TOP_FINAL_RESULTS) $(TOP_VIEW_DIR) \
+	  --activity $(HANDOFF_ACTIVITY) $(addprefix --test ,$(HANDOFF_TESTS))
+	cat $(HANDOFF)/MANIFEST.txt
