@@ -135,5 +135,5 @@ at once into the same files.
 | `signoff/` | Sign-off configurations and the specification's limits |
 | `designs/` | Design descriptions for sign-off |
 | `scripts/` | The project's own checks and pictures |
-| `doc/` | Specification (`plan.rst`), interface specification and design review |
+| `doc/` | Specification (`plan.rst`), interface specification, integration notes (`integration.rst`) and design review |
 | `runs/` | Runs table, run records, layout pictures and report excerpts |
