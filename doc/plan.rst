@@ -905,6 +905,84 @@ the virus run. Hot spots are cleared inside the fixed outline by added straps
 and vias and by spreading clock buffers, and setup and hold are closed again
 after each fix. The measured drops are recorded in the runs record.
 
+14.3 Hot spots
+--------------
+
+A hot spot is a connected area of at least 2 um² in which the static drop of
+one supply net (VDD or VSS) at the virus power exceeds 80% of the level's
+limit of section 14.2. The area is measured on bins of 1 x 1 um from the die
+origin. Each bin takes the worst drop of the instance points that sign-off
+reports in it (every placed instance has one, fillers included), and bins that
+share an edge are connected. The project's hot-spot script lists each hot spot
+with its net, bounding box, area, worst drop, cells (fillers and taps
+excluded), clock buffers and surroundings. The thresholds are listed below.
+
+=====  ==============  ==============  ==================
+Level  Limit           Hot above       At 0.7 V
+=====  ==============  ==============  ==================
+Tile   0.4%            0.32%           2.24 mV
+Top    2.0%            1.6%            11.2 mV
+=====  ==============  ==============  ==================
+
+The limits are fixed, but the layout around a cleared hot spot keeps
+changing. Each IR fix is followed by repair of setup and hold, which adds and
+moves buffers, and the virus activity is simulated again on each netlist. A
+point at 80% of the limit reaches it only when the current behind its drop
+rises by a quarter, and that margin is kept between the rule and the limit.
+
+The drop peaks on the M1 and M2 rails midway between the M5 straps of a net,
+which stand 10.8 um apart in the spine and 5.4 um apart in the tile. An area
+over the threshold is therefore a length of one rail less than 1 um high, and
+a square floor such as 10 x 10 um would not be met even by a rail at the
+limit. The bins are smaller than half of either strap pitch, so a hot rail
+segment spans several of them. A lone bin is not counted, so that the node of
+one cell cannot make a hot spot by itself.
+
+The top's hot spots in the second release run (Release runs in the runs
+record) are listed below, worst first.
+
+====  ===================  =====  ================  =====  =====  =======================
+Net   Box x, y (um)        Area   Worst             Cells  Clock  Broadcast copy (tiles)
+                           (um²)                           bufs
+====  ===================  =====  ================  =====  =====  =======================
+VDD   399-406, 122-123     7      13.36 mV, 1.909%  48     0      1 (u_tile2, u_tile3)
+VSS   216-222, 77-78       6      13.28 mV, 1.897%  32     0      2 (u_tile4, u_tile5)
+VSS   399-405, 77-78       6      13.02 mV, 1.859%  39     0      3 (u_tile6, u_tile7)
+VSS   196-201, 122-123     5      12.80 mV, 1.829%  51     0      0 (u_tile0, u_tile1)
+VDD   205-211, 122-123     6      12.57 mV, 1.795%  29     0      0 (u_tile0, u_tile1)
+VSS   226-231, 77-78       5      12.20 mV, 1.743%  25     0      2 (u_tile4, u_tile5)
+VSS   390-395, 77-78       5      12.13 mV, 1.733%  29     0      3 (u_tile6, u_tile7)
+VDD   196-200, 122-123     4      11.82 mV, 1.688%  37     0      0 (u_tile0, u_tile1)
+VDD   391-394, 122-123     3      11.49 mV, 1.641%  19     0      1 (u_tile2, u_tile3)
+VDD   401-404, 77-78       3      11.42 mV, 1.632%  16     0      3 (u_tile6, u_tile7)
+====  ===================  =====  ================  =====  =====  =======================
+
+Every hot spot lies in the spine's row next to a tile edge, 2 um from the
+tile, and holds the inverters (INVx2 and INVx3) that drive ``bc_data`` from
+one broadcast copy into its two tiles. The virus changes most primitive bits
+on nine cycles in ten (section 15.1), and each of these nets spans 150 to
+195 um (half perimeter) from its inverter to the pins of its two tiles. The
+inverters of one copy stand five to nine to the micron in one row, midway
+between two M5 straps of the net. In the worst hot spot that 7 um of row
+draws 0.128 mW, against 0.011 mW in the next 1 um below. The likely cause is
+therefore the cluster of broadcast drivers on a rail that is fed only from
+straps 5.4 um away on each side. The likely fixes are to spread each copy's
+inverters over several rows and to add M5 straps or vias at the tile's
+5.4 um pitch over the spine's edge rows.
+
+No hot spot holds a clock buffer. The bump lost to the sensor is a VSS bump,
+and the nearest VSS hot spot is 33 um from the keep-out and 9.1 um from a VSS
+feed point, while the same pattern stands at x = 400 um, far from the
+keep-out. Beside the buffer banks the drop reaches 1.559% on VDD and 1.465%
+on VSS, under the threshold. The tile has no hot spot. Its worst drop is
+0.187% on VDD at ``clkbuf_leaf_5_clk`` and 0.168% on VSS at ``clkload37``,
+against 0.32%.
+
+Static drop scales with current, so at 1.25 times the virus power the worst
+drops of the two levels sum to (1.909% + 0.187%) x 1.25 = 2.62% on VDD and
+(1.897% + 0.168%) x 1.25 = 2.58% on VSS, against 3%. The sum is an upper
+bound, because the top's worst lies in the spine, where no tile draws.
+
 15 Verification
 ===============
 
