@@ -491,6 +491,17 @@ two cycles. At full rate a line leaves every two cycles, so 64 slots cover 128
 cycles, and full rate holds for a round trip of up to 126 cycles with AWREADY
 high.
 
+The count starts at the load because a loaded address is presented until its
+handshake, and with AWREADY high it is taken in the next cycle. A load in cycle
+t can therefore reuse only the slot of a response captured by cycle t, that is,
+handshaken by cycle t - 1, while the new burst is handshaken at t + 1. At full
+rate the burst that held the slot was handshaken 128 cycles before the new one,
+at t - 127, so its round trip can be at most 126 cycles. The two cycles are
+those of the AW output register and the B port flop, and no count with both
+ports registered removes them. A count from the AW handshake reaches 128
+cycles only by loading against a response that has not yet arrived, and a
+response one cycle later than that puts 65 bursts on the bus.
+
 The architecture plan asked for full rate up to a round trip of 128 cycles.
 The design misses that by two cycles, and the miss is kept. At a round trip of
 exactly 128 cycles the write master was measured in simulation at 0.985 beats
