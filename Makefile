@@ -229,7 +229,8 @@ signoff-top: top-final signoff-tile
 # fails if any of them did
 SIGNOFF_CHECK_GROUPS = "checks $(FINAL_ODBS)" check-floorplan-final \
                        "check-scan-tile check-scan-top check-scan-selftest" \
-                       "check-flat check-flat-selftest" "check-toggle ir-maps"
+                       "check-flat check-flat-selftest" "check-toggle ir-maps" \
+                       "check-axi-round-trip-selftest check-axi-round-trip"
 
 signoff-checks: signoff-top
 	@failed=0; \

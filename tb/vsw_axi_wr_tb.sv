@@ -12,6 +12,7 @@ module vsw_axi_wr_tb;
   localparam int MAX_OPEN        = 64;
   localparam int MAX_LEAD        = 3;
   localparam int FULL_RATE_TRIP  = 2 * MAX_OPEN;
+  localparam int SLOT_OVERHEAD   = 2;
   localparam int WARM_BEATS      = 512;
   localparam int WINDOW_BEATS    = 2048;
   localparam int TAIL_LINES      = 128;
@@ -623,9 +624,13 @@ module vsw_axi_wr_tb;
         fail($sformatf("%0d responses came later than the round trip", stretched));
       end
 
-      // One beat per cycle up to 128 cycles, 64 bursts per round trip above
+      // One beat per cycle up to 128 cycles, as the architecture plan asks
+      // (missed at 128, axi_round_trip in the pending list). Above that a
+      // burst holds its slot for its round trip plus two cycles, so 128 beats
+      // take T + 2 cycles (interface specification, section 4.3).
       expected_cycles = (trip_min <= FULL_RATE_TRIP) ? longint'(WINDOW_BEATS)
-                                                     : longint'(WINDOW_BEATS / FULL_RATE_TRIP) * longint'(trip_min);
+                                                     : longint'(WINDOW_BEATS / FULL_RATE_TRIP)
+                                                       * longint'(trip_min + SLOT_OVERHEAD);
       expected_rate   = real'(WINDOW_BEATS) / real'(expected_cycles);
       if (measured_cycles > expected_cycles + 1 || measured_cycles < expected_cycles - 1) begin
         fail($sformatf("%0.4f beats per cycle at a round trip of %0d cycles, %0.4f required", rate, trip_min,
