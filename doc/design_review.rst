@@ -110,9 +110,12 @@ pipelined over two cycles, ``negate`` acts before the corner is chosen, the
 bin-size range and the 32-bit sum width are derived, the sustained workload
 uses adjacent triangles, and the tile's area is taken from its synthesis with
 the slot queues included. The 64 bursts keep full rate up to a round trip of
-126 cycles, two short of the 128 cycles that the architecture plan named, and
-that miss is kept (specification, section 7.5). The scan flops are added at
-scan insertion.
+126 cycles, two short of the 128 cycles that the architecture plan named.
+With the AW and B ports registered the two figures cannot both hold, so the
+64-burst limit is kept and the 128-cycle figure is not met (specification,
+section 7.5). The write master's own testbench measures 0.9846 beats per cycle
+at 128 cycles with ``make check-axi-round-trip``, which fails, and full rate at
+126 cycles in sign-off. The scan flops are added at scan insertion.
 
 2 Review of the specification
 =============================

@@ -175,9 +175,16 @@ addresses. Every presented transfer is held until its handshake.
 
 At most 64 bursts are open at any time, counted as the specification, section
 7.5, states. Full rate holds for a round trip of up to 126 cycles from the AW
-handshake to the B handshake, with ``m_axi_awready`` high. That is two cycles
-short of the 128 cycles that the architecture plan asked for. With a round trip
+handshake to the B handshake, with ``m_axi_awready`` high. With a round trip
 of T cycles above 126, the master sends 128 beats every T + 2 cycles.
+
+The architecture plan's figure of full rate up to a round trip of 128 cycles is
+not met. With the AW and B ports registered it cannot hold together with the
+64-burst limit, because a burst holds its slot for two cycles beyond its round
+trip (specification, section 7.5), and the limit is kept. The rates are
+measured by the write master's own testbench, at 126 and 160 cycles in
+sign-off and at 128 cycles with ``make check-axi-round-trip``, which fails at
+0.9846 beats per cycle.
 
 Lines of one bin are written in address order. Lines of different bins are
 written in the order in which they are drained. The drain serves complete

@@ -502,11 +502,27 @@ ports registered removes them. A count from the AW handshake reaches 128
 cycles only by loading against a response that has not yet arrived, and a
 response one cycle later than that puts 65 bursts on the bus.
 
-The architecture plan asked for full rate up to a round trip of 128 cycles.
-The design misses that by two cycles, and the miss is kept. At a round trip of
-exactly 128 cycles the write master was measured in simulation at 0.985 beats
-per cycle, as expected from 128 / 130. That is still well above the 0.75 of the
-port's rate that 96 bins need at one coded bit per bin.
+The architecture plan asks for at most 64 open bursts and for full rate up to
+a round trip of 128 cycles. With both ports registered the two figures cannot
+hold together, as shown above, so the design keeps the 64-burst limit and
+reaches full rate up to 126 cycles. The 128-cycle figure is not met, and the
+miss is listed as ``axi_round_trip`` in ``signoff/pending``.
+
+The rate is measured by the write master's own testbench (``vsw_axi_wr_tb``)
+over 2,048 W beats. Its runs at 126 and 160 cycles belong to sign-off, and its
+run at 128 cycles is made by ``make check-axi-round-trip``, which fails. The
+figures are listed below (write master round-trip run in the runs record).
+
+==========  ==================  =============================
+Round trip  Beats per cycle     Run
+==========  ==================  =============================
+126         1.0000              sign-off
+128         0.9846 (128 / 130)  ``make check-axi-round-trip``
+160         0.7901 (128 / 162)  sign-off
+==========  ==================  =============================
+
+The rate at 128 cycles is still well above the 0.75 of the port's rate that 96
+bins need at one coded bit per bin.
 
 8 Pass protocol
 ===============

@@ -254,7 +254,8 @@ means that the stage did not reach that figure.
      - `Release runs <release.rst>`_, second release run
 
 The function runs that decided something are recorded in
-`Mutation runs <mutants.rst>`_ and `Virus toggle run <virus_toggle.rst>`_.
+`Mutation runs <mutants.rst>`_, `Virus toggle run <virus_toggle.rst>`_ and
+`Write master round-trip run <axi_round_trip.rst>`_.
 
 (1) The tile's RTL before its first commit, with ``TILE_BIN_COLS = 4``.
 (2) The RTL of that commit, with the write master before its ready paths

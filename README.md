@@ -32,7 +32,10 @@ in `signoff/pending`:
   flops into `u_tile7`, 86.5 ps worse than sign-off through the tile's
   view;
 - the write master keeps full rate for a B round trip of up to 126 cycles,
-  against the 128 cycles of the plan (0.985 beats per cycle at 128).
+  not the 128 of the architecture plan, because with registered AW and B
+  ports full rate at 128 cycles cannot hold within the 64-burst limit. Its
+  own testbench measures 0.9846 beats per cycle at 128 cycles in
+  `make check-axi-round-trip`, which fails (`runs/axi_round_trip.rst`).
 
 The hold and slew misses come from the repair stage on the routed top,
 which now routes every net again from its guides. Keeping the base
