@@ -491,11 +491,38 @@ two cycles. At full rate a line leaves every two cycles, so 64 slots cover 128
 cycles, and full rate holds for a round trip of up to 126 cycles with AWREADY
 high.
 
-The architecture plan asked for full rate up to a round trip of 128 cycles.
-The design misses that by two cycles, and the miss is kept. At a round trip of
-exactly 128 cycles the write master was measured in simulation at 0.985 beats
-per cycle, as expected from 128 / 130. That is still well above the 0.75 of the
-port's rate that 96 bins need at one coded bit per bin.
+The count starts at the load because a loaded address is presented until its
+handshake, and with AWREADY high it is taken in the next cycle. A load in cycle
+t can therefore reuse only the slot of a response captured by cycle t, that is,
+handshaken by cycle t - 1, while the new burst is handshaken at t + 1. At full
+rate the burst that held the slot was handshaken 128 cycles before the new one,
+at t - 127, so its round trip can be at most 126 cycles. The two cycles are
+those of the AW output register and the B port flop, and no count with both
+ports registered removes them. A count from the AW handshake reaches 128
+cycles only by loading against a response that has not yet arrived, and a
+response one cycle later than that puts 65 bursts on the bus.
+
+The architecture plan asks for at most 64 open bursts and for full rate up to
+a round trip of 128 cycles. With both ports registered the two figures cannot
+hold together, as shown above, so the design keeps the 64-burst limit and
+reaches full rate up to 126 cycles. The 128-cycle figure is not met, and the
+miss is listed as ``axi_round_trip`` in ``signoff/pending``.
+
+The rate is measured by the write master's own testbench (``vsw_axi_wr_tb``)
+over 2,048 W beats. Its runs at 126 and 160 cycles belong to sign-off, and its
+run at 128 cycles is made by ``make check-axi-round-trip``, which fails. The
+figures are listed below (write master round-trip run in the runs record).
+
+==========  ==================  =============================
+Round trip  Beats per cycle     Run
+==========  ==================  =============================
+126         1.0000              sign-off
+128         0.9846 (128 / 130)  ``make check-axi-round-trip``
+160         0.7901 (128 / 162)  sign-off
+==========  ==================  =============================
+
+The rate at 128 cycles is still well above the 0.75 of the port's rate that 96
+bins need at one coded bit per bin.
 
 8 Pass protocol
 ===============
