@@ -16,10 +16,10 @@ module vsw_bcast
   output logic [NUM_TILES-1:0][PRIM_W-1:0]  bc_data
 );
 
-  // The data register has one copy per pair of tiles (2k, 2k + 1), to be
-  // placed between the two, while a single valid flop drives all eight
-  localparam int COPIES         = 4;
-  localparam int TILES_PER_COPY = NUM_TILES / COPIES;
+  // The data register has one copy per column of tiles (k, k + 4), placed
+  // in the spine between the two tiles that face each other, while a single
+  // valid flop drives all eight
+  localparam int COPIES = 4;
 
   logic                          valid_q;
   logic [COPIES-1:0][PRIM_W-1:0] copy_data;
@@ -54,7 +54,7 @@ module vsw_bcast
 
   for (genvar tile = 0; tile < NUM_TILES; tile++) begin : g_tile
     assign bc_valid[tile] = valid_q;
-    assign bc_data[tile]  = copy_data[tile / TILES_PER_COPY];
+    assign bc_data[tile]  = copy_data[tile % COPIES];
   end
 
 endmodule
