@@ -160,3 +160,42 @@ this second review found are listed below.
 |        |                                      |           | edge pipeline toggles near its |                        |
 |        |                                      |           | maximum.                       |                        |
 +--------+--------------------------------------+-----------+--------------------------------+------------------------+
+
+3 Review of the clock entry and the broadcast pairing
+=====================================================
+
+Two plan changes made for timing closure were reviewed from the requirements
+and the specification alone: ``clk`` enters on the north edge beside
+``cfg_clk`` instead of on the west edge, and copy k of the broadcast register
+feeds the facing tiles k and k + 4 instead of the side-by-side tiles 2k and
+2k + 1. The faults that the review showed are listed below. It found none in
+the broadcast pairing.
+
++--------+--------------------------------------+-----------+--------------------------------+------------------------+
+| Item   | Failing case                         | Severity  | Fix                            | Covered by             |
++========+======================================+===========+================================+========================+
+| R3-1   | The pin section referred to a clock  | serious   | Section 13.5 states the root,  | the tree stage's       |
+|        | distribution section that did not    |           | the branches, the insertion    | clock balance report;  |
+|        | exist, so no insertion, skew or      |           | and skew targets at the port   | sign-off's clocks      |
+|        | balance target bounded the move. The |           | registers and the tile pins,   | check                  |
+|        | AXI4 registers sit about 358 um and  |           | and the balance of the two     |                        |
+|        | the link register about 400 um from  |           | clocks.                        |                        |
+|        | the new pin.                         |           |                                |                        |
++--------+--------------------------------------+-----------+--------------------------------+------------------------+
+| R3-2   | ``clk`` and ``cfg_clk`` are separate | moderate  | The ``cfg_clk`` tree is        | hold at FF and setup   |
+|        | ports, so the 2:1 crossings share no |           | delayed to the ``clk``         | at SS of the crossing  |
+|        | clock path inside the block, and     |           | register mean by the tree      | paths in sign-off      |
+|        | each crossing sees the full          |           | scripts, and section 13.5      |                        |
+|        | difference of the two insertion      |           | states the offset allowed at   |                        |
+|        | delays plus 5% of each.              |           | the registers.                 |                        |
++--------+--------------------------------------+-----------+--------------------------------+------------------------+
+| R3-3   | The pin section said neither clock   | minor     | Section 13.5 describes the     | none needed            |
+|        | needs a trunk along the spine, but   |           | west and east branches of      |                        |
+|        | ``clk`` reaches registers and tile   |           | ``clk`` along the spine.       |                        |
+|        | pins from x = 5 to 599 um.           |           |                                |                        |
++--------+--------------------------------------+-----------+--------------------------------+------------------------+
+| R3-4   | Section 13.3 still spoke of the      | minor     | The text counts the broadcast  | none needed            |
+|        | broadcast's return to the western    |           | once, west to east, to the     |                        |
+|        | tiles, which the column pairing      |           | four columns.                  |                        |
+|        | removed.                             |           |                                |                        |
++--------+--------------------------------------+-----------+--------------------------------+------------------------+

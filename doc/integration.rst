@@ -73,7 +73,7 @@ the slow view states.
 =========  =====  =====  ==========  ===========  ==========  ===========
 Pin        Edge   Layer  Functional  Shift        Duty cycle  Capacitance
 =========  =====  =====  ==========  ===========  ==========  ===========
-clk        west   M4     909 ps      10 ns        50%         15.5 fF
+clk        north  M5     909 ps      10 ns        50%         15.5 fF
 cfg_clk    north  M7     1818 ps     10 ns        50%         12.4 fF
 =========  =====  =====  ==========  ===========  ==========  ===========
 
@@ -322,25 +322,26 @@ Each interface has its own edge. The west and east pins stand within the
 spine's band, and the north and south pins stand over the channel between the
 second and third tiles of their row (x = 329.400 to 338.688 um). The pin
 groups are listed below, read from the final database of the second release
-run. The span is given along the edge, in um from the die's origin.
+run, except ``clk``, which moved from the west edge to the north edge in the
+eighth top run and is given from that run's placed database. The span is given along the edge, in um from the die's origin.
 
 =====  ===============================  =====  ========  ======================
 Edge   Pins                             Count  Layers    Span (um)
 =====  ===============================  =====  ========  ======================
-West   clk                              1      M4        y = 125.004
 West   rst_n, prim_valid, prim_ready    3      M4        y = 98.508 to 98.892
 West   prim_data[207:0]                 208    M4, M6    y = 76.620 to 123.180
-West   All                              212    M4, M6    y = 76.620 to 125.004
+West   All                              211    M4, M6    y = 76.620 to 123.180
 East   AW channel (m_axi_aw*)           66     M4, M6    y = 81.612 to 116.112
 East   W channel (m_axi_w*)             147    M4, M6    y = 76.812 to 115.984
 East   B channel (m_axi_b*)             8      M4        y = 99.948 to 103.116
 East   All                              221    M4, M6    y = 76.812 to 116.112
+North  clk                              1      M5        x = 335.628
 North  cfg_clk                          1      M7        x = 336.784
 North  cfg_rst_n                        1      M7        x = 333.712
 North  irq                              1      M7        x = 330.384
 North  AXI4-Lite write (aw, w, b)       56     M5, M7    x = 329.488 to 338.604
 North  AXI4-Lite read (ar, r)           50     M5, M7    x = 329.484 to 337.936
-North  All                              109    M5, M7    x = 329.484 to 338.604
+North  All                              110    M5, M7    x = 329.484 to 338.604
 South  scan_en, scan_in, scan_out       35     M5, M7    x = 329.484 to 338.604
 =====  ===============================  =====  ========  ======================
 

@@ -14,7 +14,8 @@ registers, the pointer table and an interrupt. The interfaces are listed below.
 =================  =====  =========  ==============================================
 Interface          Edge   Clock      Function
 =================  =====  =========  ==============================================
-Core clock, reset  west   clk        909 ps core clock and its reset
+Core clock         north  clk        909 ps core clock
+Core reset         west   clk        Reset of the core domain
 Primitive link     west   clk        208-bit primitives under valid/ready
 AXI4 write master  east   clk        One 2-beat burst of 128 bits per line
 AXI4-Lite slave    north  cfg_clk    Registers, pointer table and interrupt
@@ -69,7 +70,8 @@ are flops.
 2 Core clock and reset
 ======================
 
-The core clock and reset enter on the west edge. They are listed below.
+The core clock enters on the north edge beside ``cfg_clk``, and the core reset
+on the west edge with the primitive link. They are listed below.
 
 =========  ===  =====  =======  ==============================================
 Port       Dir  Width  Clock    Function

@@ -33,7 +33,7 @@ TILE_COUNT = 8
 # Pin sides of the top, by port name prefix
 TOP_PIN_SIDES = [
     ("prim_", "west"),
-    ("clk", "west"),
+    ("clk", "north"),
     ("rst_n", "west"),
     ("m_axi_", "east"),
     ("s_axil_", "north"),

@@ -4,7 +4,10 @@
 
 # Regions follow the placed tiles. Horizontal wiring runs in the spine only,
 # so the west and east pins stand in the spine's band. The AXI4-Lite pins
-# stand over the channel between the middle tiles of the upper row. The scan
+# stand over the channel between the middle tiles of the upper row, and
+# both clocks enter there too, beside each other and about 100 um from the
+# die's centre, so the two trees share their source point for the 2:1
+# crossings and neither needs a trunk along the spine. The scan
 # pins stand under the matching channel of the lower row, because scan_en
 # reaches every clock gate and scan flop of the spine and the tiles within
 # half a cycle in functional mode, and the middle of the die is nearest to
@@ -37,9 +40,9 @@ set lower_channel [span [lindex $lower 1 1] [lindex $lower 2 0]]
 # ----------------------------------------------------------------------------
 
 set sides [dict create \
-  left   {clk rst_n prim_*} \
+  left   {rst_n prim_*} \
   right  {m_axi_*} \
-  top    {cfg_clk cfg_rst_n s_axil_* irq} \
+  top    {clk cfg_clk cfg_rst_n s_axil_* irq} \
   bottom {scan_*}]
 set regions [dict create left $spine right $spine top $upper_channel bottom $lower_channel]
 
