@@ -23,3 +23,12 @@ unset_case_analysis [get_ports scan_en]
 # to u_tile3 unrepaired, 133 ps short at the slow corner (top routing run).
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Transition
+# ----------------------------------------------------------------------------
+
+# Sign-off allows the library's 320 ps. Routing every net again moved the
+# slew of long nets by up to a quarter in the seventh top run (bc_data[1079]
+# from 309.6 to 379.9 ps), so the flow repairs to 250 ps.
+set_max_transition 250 [current_design]

@@ -46,7 +46,7 @@ Unit           Function
 vsw_link_in    Port register of the primitive link, flow control, pass start and
                pass_end sequencing
 vsw_bcast      Broadcast register of the primitive, in four copies that each
-               feed two tiles
+               feed the two facing tiles of one column
 vsw_merge      Request and grant per bank over the eight tiles, one word per bank
                per cycle, allocated in two rounds and pipelined over two cycles
 vsw_wcb        Buffer control with four ``vsw_wcb_ram`` banks, per-bin line
@@ -569,7 +569,7 @@ counted from the link handshake.
 Cycle    Stage                                                     Level
 =======  ========================================================  ======
 0        Link handshake into the top port register                 top
-1        Broadcast register, one copy between each pair of tiles   top
+1        Broadcast register, one copy between the facing tiles     top
 2        Tile input register                                       tile
 3 to 5   Edge test (column and row terms, per-bin sums, sign and   tile
          box)
@@ -819,9 +819,12 @@ Height     2 rows x 66.15 + spine 50 + 2 edge margins x 5.4        193 um
 Area                                                               116,600 um²
 =========  ======================================================  ===========
 
-The spine holds, from west to east, the link port register, the broadcast
-registers, the merge and the drain between the four buffer banks at the
-centre, and the pointer table with the write master near the east edge.
+The spine holds, from west to east, the link port register, the merge and the
+drain between the four buffer banks at the centre, and the pointer table with
+the write master near the east edge. Copy k of the broadcast register stands
+under the primitive pins of tiles k and k + 4, which face each other across the
+spine at the same x, so each copy drives two wires of about 25 um. Each tile's
+grant register stands at the tile's grant pins beside it.
 ``vsw_cfg`` sits at the spine centre. The top's own logic of about 11,300 cells
 takes about 1,580 um² at 0.14 um² per cell (estimate), or 2,730 um² at 58%,
 and the SRAMs take 1,485 um² (four banks of 8.36 x 33.6 um and a pointer table
@@ -839,8 +842,9 @@ The pointer table's pin edge faces the write master.
 Over a tile only M7 (vertical) is free for top signals, so all horizontal top
 wiring runs in the spine. Review item DR-11 of the design review showed that a
 keep-out inside the spine would leave 10 um, which hold 364 M4 and M6 tracks,
-while the broadcast and its return to the western tiles alone need over 400
-wires. With the keep-out in the upper row, the full spine is available. Its
+while the broadcast to the four columns, the tiles' buses and the control
+wires crossing it need about 365. With the keep-out in the upper row, the full
+spine is available. Its
 horizontal tracks and the demand at its busiest cut, just east of the centre,
 are estimated below.
 
@@ -851,16 +855,16 @@ M4 tracks (48 nm pitch) over 50 um                             1,041
 M6 tracks (64 nm pitch) over 50 um                             781
 Tracks over the spine (M2 is left to the cells)                1,822
 Tracks beside and over a bank (M4 in 16.4 um, M6 over 50 um)   1,122
-Broadcast to the eastern tiles (primitive, valid, bin size)    211
+Broadcast to the eastern columns (primitive, valid, bin size)  211
 Buses of four tiles (48 out, 9 in)                             228
 Line from the drain to the write master (data, strobes, bin)   295
-Scan, reset and pass control                                   about 40
+Scan, reset, pass control and the two ``clk`` branches         about 40
 Demand at the cut                                              about 775
 =============================================================  ============
 
 The cut uses about 43% of the spine's tracks, or 69% where it crosses a bank.
-West of the centre the link register's 209 wires take the place of the line bus
-and the demand is lower. The top's global-route overflow is the measured check.
+West of the centre the line bus to the write master is absent, so the demand is
+lower. The top's global-route overflow is the measured check.
 
 13.4 Top pins
 -------------
@@ -871,15 +875,88 @@ take at one pin on every fourth track are listed below.
 =====  ================================  ====  ================================
 Edge   Ports                             Pins  Span
 =====  ================================  ====  ================================
-West   clk, rst_n, primitive link        212   41 um of M4, within the spine
+West   rst_n, primitive link             211   41 um of M4, within the spine
 East   AXI4 write master                 221   42 um of M4, within the spine
-North  cfg_clk, cfg_rst_n, AXI4-Lite,    109   21 um of M5, centred on the upper
-       irq                                     row's centre channel
+North  clk, cfg_clk, cfg_rst_n,          110   21 um of M5, centred on the upper
+       AXI4-Lite, irq                          row's centre channel
 South  scan_en, scan_in, scan_out        35    7 um of M5
 =====  ================================  ====  ================================
 
 The AXI4-Lite wires run down the upper row's centre channel to ``vsw_cfg``. A
-10 um channel holds 208 M5 and 156 M7 tracks for them.
+10 um channel holds 208 M5 and 156 M7 tracks for them. Both clocks enter
+beside each other in that channel, about 100 um from the die's centre, so the
+two trees start from one point and neither needs a trunk along the spine
+(section 13.5).
+
+13.5 Clock distribution
+-----------------------
+
+Both clocks enter in the upper row's centre channel, ``clk`` at x = 333 um and
+``cfg_clk`` beside it, about 100 um above the die's centre. From the foot of the
+channel ``clk`` branches west and east along the spine to the register leaves,
+the eight tiles' clock pins on the spine's two edges and the five SRAMs. The
+tree builder places the branches on M4 to M7 with strong buffers and clusters
+the registers into leaves of at most 20 um. The tree scripts then adjust the
+tree in this order:
+
+1. Every register more than 25 um from its leaf buffer moves to the nearest
+   leaf within that reach.
+2. Each SRAM gets a buffer of its own, fed through a tap halfway from a free
+   branch and aimed 40 ps ahead of the register mean.
+3. Leaves and clock gates more than 20 ps and 10 ps from the register mean
+   are fed from higher up, within 60 um of their own position, or delayed.
+4. Each tile's clock pin gets a buffer aimed at the register mean less the
+   tile's own insertion delay, so the tile's registers are clocked at the mean.
+5. ``cfg_clk`` is delayed behind a buffer chain to the mean of ``clk``, since
+   the two ports share no clock path inside the block.
+6. Port registers more than 15 ps from the mean get buffers of their own.
+
+The targets are listed below, at the slow corner and estimated after the tree
+unless stated. Sign-off holds port registers within 45.5 ps of their mean and
+register clock pins under 60 ps of slew at TT.
+
+==========================================  ==============  ================
+Figure                                      Target          Reason
+==========================================  ==============  ================
+Register mean, ``clk``                      at most 620 ps  derate on the
+                                                            unshared path
+Tile registers against the register mean    within 15 ps    tile paths
+Port registers against their mean           within 35 ps    10 ps for the
+                                                            routed drift
+``cfg_clk`` register mean against ``clk``   within 20 ps    2:1 crossings
+                                            at SS and FF
+Register distance from its leaf buffer      at most 25 um   clock pin slew
+==========================================  ==============  ================
+
+The register mean was 733 ps with ``clk`` on the west edge, where the trunk
+crossed half the die (seventh top run). The figures reached are recorded in
+the top closure runs.
+
+13.6 Margins by stage
+---------------------
+
+Each stage that repairs timing does so with a margin that covers the drift up
+to the next stage that repairs again. The drifts that the seventh top run
+measured and the margins set from them are listed below.
+
+=====================  ===========================  ==========================
+Stage                  Drift to the next repair      Margin
+=====================  ===========================  ==========================
+Clock tree             setup -73 ps to global       setup 25 ps, hold 10 ps
+                       route, repaired there
+Global route           setup -23 ps, hold -25 to    setup 25 ps, hold 10 ps
+                       -38 ps to the extracted
+                       base variant
+Repair on the routed   setup -15 ps, hold -14 ps,   setup 5 ps, hold 8 ps,
+top                    slew +26% on long nets       slew 10%, flow limit
+                                                    250 ps
+=====================  ===========================  ==========================
+
+The hold margin stays at 10 ps. At 20 ps the tree stage's hold repair found
+3,197 endpoints and stopped at the resizer's buffer limit (RSZ-0060). The rest
+of the hold drift is repaired on the extracted wires of the routed top. The
+flow limits transitions to 250 ps, which covers a 26% rise on rerouting
+against the 320 ps of sign-off.
 
 14 Power grid and IR drop
 =========================

@@ -115,17 +115,40 @@ proc place_buffer { master name x y } {
 }
 
 # A net and the nets above it in the tree, through buffers only, at most
-# count of them
-proc tree_feeds { net count } {
+# count of them. With a point in dbu, a net above is taken only while one
+# of its pins lies within TOP_CLOCK_FEED_REACH (um) of the point. Feeds
+# from up to three levels above, anywhere on the die, left long clock wires
+# in the second release run whose routed delay and slew drifted from the
+# estimate: rst_first_n ended 52.1 ps early and 32 register clock pins saw
+# up to 126 ps at TT.
+proc tree_feeds { net count {x {}} {y {}} } {
+  set reach [expr {$::env(TOP_CLOCK_FEED_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
   set feeds [list $net]
   while {[llength $feeds] < $count} {
     set driver [[lindex $feeds end] getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       break
     }
-    lappend feeds [[input_pin [$driver getInst]] getNet]
+    set above [[input_pin [$driver getInst]] getNet]
+    if {$x ne {} && [net_distance $above $x $y] > $reach} {
+      break
+    }
+    lappend feeds $above
   }
   return $feeds
+}
+
+# Distance in dbu from a point to the nearest cell pin of a net
+proc net_distance { net x y } {
+  set nearest {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] pin_x pin_y
+    set length [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$nearest eq {} || $length < $nearest} {
+      set nearest $length
+    }
+  }
+  return [expr {$nearest eq {} ? 1e12 : $nearest}]
 }
 
 # New buffer between a net and all its loads, placed at a point in dbu
@@ -370,7 +393,7 @@ proc balance_port_registers { root tag tolerance } {
     }
     # Feeds from latest to earliest: the leaf net, then the nets above it
     lappend entries [dict merge [delay_chain $name clknet_port_${tag}_$index $x $y] \
-                       [dict create input [input_pin $buffer] above [tree_feeds $net 5] \
+                       [dict create input [input_pin $buffer] above [tree_feeds $net 5 $x $y] \
                           pins [lmap iterm $pins {pin_name $iterm}]]]
     incr index
   }
@@ -418,7 +441,7 @@ proc balance_clock_gates { root tag tolerance } {
     lassign [$gate getLocation] x y
     set index [llength $entries]
     lappend entries [dict merge [delay_chain clkbuf_gate_${tag}_$index clknet_gate_${tag}_$index $x $y] \
-                       [dict create input $input above [tree_feeds [$input getNet] 5] pins $names]]
+                       [dict create input $input above [tree_feeds [$input getNet] 5 $x $y] pins $names]]
   }
 
   if {![llength $entries]} {
@@ -431,6 +454,59 @@ proc balance_clock_gates { root tag tolerance } {
             [[[dict get $entry input] getInst] getName] [llength [dict get $entry pins]] {*}$choice $arrival $mean]
   }
   return [llength $entries]
+}
+
+# Moves every free register clock pin that lies farther than a reach (um)
+# from its leaf buffer onto the nearest leaf within the reach. The tree
+# builder's leaves of the second release run held registers up to 128 um
+# away from their buffer (u_link_in.empty_q[1] on a leaf of the write
+# buffer's registers), whose routed wires missed the clock pin slew limit.
+# Returns the pins moved and the pins left without a leaf in reach.
+proc gather_leaf_outliers { root reach } {
+  set reach  [expr {$reach * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set walk   [clock_tree_walk $root]
+  set leaves [lsort -unique [dict get $walk leaves]]
+  set free   [dict create]
+  if {[dict exists [dict get $walk registers] free]} {
+    foreach name [dict get [dict get $walk registers] free] {
+      dict set free $name 1
+    }
+  }
+  set moved 0
+  set left  0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    foreach iterm [[[output_pin $leaf] getNet] getITerms] {
+      if {![$iterm isInputSignal] || ![dict exists $free [pin_name $iterm]]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $leaf_x) + abs($y - $leaf_y) <= $reach} {
+        continue
+      }
+      set nearest  {}
+      set distance {}
+      foreach other $leaves {
+        lassign [$other getLocation] other_x other_y
+        set length [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$distance eq {} || $length < $distance} {
+          set nearest  $other
+          set distance $length
+        }
+      }
+      if {$distance > $reach} {
+        puts [format "Register clock pin %s lies %.1f um from the nearest leaf, left on its own" \
+                [pin_name $iterm] [expr {$distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+        incr left
+        continue
+      }
+      set net [[output_pin $nearest] getNet]
+      $iterm disconnect
+      $iterm connect $net
+      incr moved
+    }
+  }
+  return [list $moved $left]
 }
 
 # Moves the leaf buffers of a tree's free branch whose registers arrive on
@@ -472,7 +548,7 @@ proc balance_register_leaves { root tag tolerance direction } {
     set name  clkbuf_leaf_${tag}_$index
     if {$direction eq "late"} {
       lappend entries [dict merge [delay_chain $name clknet_leaf_${tag}_$index $x $y 0] \
-                         [dict create input $input above [tree_feeds [$input getNet] 5] pins $names]]
+                         [dict create input $input above [tree_feeds [$input getNet] 5 $x $y] pins $names]]
     } else {
       lappend entries [dict merge [delay_chain $name clknet_leaf_${tag}_$index $x $y] \
                          [dict create input $input above [list [$input getNet]] pins $names]]

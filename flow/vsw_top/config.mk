@@ -99,8 +99,10 @@ export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
 
 # The link's and the AXI4 master's registers are held to bands of the
 # spine at their pin edges during global placement (widths in um), and the
-# bands are lifted before legalization.
+# bands are lifted before legalization. The broadcast copies and the grant
+# registers are placed at the tiles' pins and held there until then.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/regions.tcl
+export PRE_GLOBAL_PLACE_TCL         = $(DESIGN_DIR)/pin_registers.tcl
 export PRE_DETAIL_PLACE_TCL         = $(DESIGN_DIR)/regions_release.tcl
 export TOP_LINK_REGION_WIDTH        = 80
 export TOP_AXI_REGION_WIDTH         = 110
@@ -129,11 +131,29 @@ export PRE_CTS_TCL            = $(DESIGN_DIR)/cts_prepare.tcl
 # leaves of up to four tiles across 279 um left the tiles' clock pins with
 # up to 193 ps of slew at the typical corner in the third top run's
 # sign-off, so every tile gets a leaf of its own.
+#
+# The builder's branch nets each drive up to 15 leaf buffers over about
+# 170 um. With BUFx24 leaves their inputs saw up to 132 ps at the slow
+# corner and the leaves spread from 58 ps early to 41 ps late. BUFx8
+# leaves load the branches less: 115 ps at most, and the mean register
+# arrival fell from 614 to 592 ps, though the spread stayed near 95 ps.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 20 \
-                  -macro_clustering_size 2 -macro_clustering_max_diameter 30
+                  -macro_clustering_size 2 -macro_clustering_max_diameter 30 \
+                  -sink_clustering_buffer BUFx8_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# The tree scripts take a register onto a nearer leaf beyond the first
+# reach, and feed an edit from higher up only within the second (um)
+export TOP_CLOCK_LEAF_REACH = 25
+export TOP_CLOCK_FEED_REACH = 60
+
 export POST_CTS_TCL           = $(DESIGN_DIR)/cts.tcl
-export SETUP_SLACK_MARGIN     = 5
+
+# Margins cover the drift from each repair to the next stage that repairs
+# again, as the seventh top run measured it: setup lost 23 ps and hold 25
+# to 38 ps from global route to the extracted base variant, whose long
+# clock feeds the tree scripts now avoid
+export SETUP_SLACK_MARGIN     = 25
 export HOLD_SLACK_MARGIN      = 10
 
 # The metrics' path reports do not end once scan_en, an input ahead of the

@@ -19,6 +19,14 @@ source $::env(BLOCK_SDC)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Leaf outliers
+# ----------------------------------------------------------------------------
+
+lassign [gather_leaf_outliers $core_root $::env(TOP_CLOCK_LEAF_REACH)] moved left
+puts "Register clock pins moved to a nearer leaf: $moved, left beyond reach: $left"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # SRAM clocks
 # ----------------------------------------------------------------------------
 
@@ -233,7 +241,7 @@ foreach iterm [dict get $walk macros] {
   $iterm connect $output
   [input_pin $buffer] connect $feed
   lappend entries [dict merge [delay_chain $name clknet_[$tile getName] [$box xCenter] [$box yCenter] 6] \
-                     [dict create input [input_pin $buffer] above [tree_feeds $feed 5] pins [list [pin_name $iterm]]]]
+                     [dict create input [input_pin $buffer] above [tree_feeds $feed 5 [$box xCenter] [$box yCenter]] pins [list [pin_name $iterm]]]]
 }
 foreach entry $entries result [choose_feeds $entries $target] {
   lassign $result choice arrival

@@ -20,3 +20,14 @@ foreach name {link_ports axi_ports} {
   odb::dbRegion_destroy $region
   puts "Region $name released"
 }
+
+# The broadcast and grant registers held at the tiles' pins are legalized
+# with the rest
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "Registers at the tiles' pins released: $released"

@@ -1,0 +1,122 @@
+=================
+Top closure runs
+=================
+
+The closure runs take the top from the second release run's layout towards
+sign-off by class: the clock tree and its skew, the broadcast and grant
+wires into the tiles, and the margins of each repair stage. Every run starts
+from the routed tile of the second release run (views of its routed
+database, unchanged) and from the top's synthesis.
+
+Eighth top run
+==============
+
+Changes
+-------
+
+Against the second release run the top has these changes:
+
+- ``clk`` enters on the north edge beside ``cfg_clk`` (specification,
+  section 13.4), reviewed as recorded in the design review, section 3;
+- copy k of the broadcast register feeds the facing tiles k and k + 4
+  (``vsw_bcast``), whose primitive pins lie at the same x on the spine's two
+  edges, in place of the side-by-side tiles 2k and 2k + 1. The reason is the
+  second release run's slew and flat timing reports: copies drove tiles up to
+  188.5 um away from an INVx2, ``bc_data[1079]`` read 379.9 ps of slew, and
+  flat timing read 86.5 ps worse than sign-off through the tile's view;
+- each tile's four grant registers are placed beside its grant pins by
+  query and held there through global placement;
+- the tree scripts move every register that lies more than 25 um from its
+  leaf buffer to a nearer leaf, take feeds from higher up only within 60 um,
+  and the tree builder's leaves are BUFx8;
+- the flow's margins are 25 ps for setup and 10 ps for hold, and the flow
+  constraints limit transitions to 250 ps (specification, section 13.6).
+
+Tried and reverted on the way
+-----------------------------
+
+The placement of the broadcast copies and grant registers took five
+attempts, with the placer's messages listed below.
+
+=============================================  =================================
+Attempt                                        Result
+=============================================  =================================
+A region of its own for each tile's grant      GPL-0304, diverged at the first
+registers (4 registers, 261 um²)               iteration; the placer set the
+                                               region's target density to 0
+One region a column for the copy and both      GPL-0307, divergence detected,
+tiles' grant registers                         with routing inflation of +152%
+Copies and grants placed under their pins      GPL-0305, diverged during
+and held from the first placement, before      gradient descent
+the pins are placed
+The same, held from the main placement         routability overflow 1,252 at
+                                               the placer's first routability
+                                               pass against 808 in the
+                                               release run, still 669 after 11
+                                               passes; stopped
+Grant registers held from the main placement,  converged; kept
+copies left to the placer
+=============================================  =================================
+
+The copies need no hold: their two loads face each other at the same x, so
+the placer puts each bit between them by wire length alone. Held in blocks
+eight rows deep, their 208 input and 416 output wires crowded the placer's
+routing estimate.
+
+The clock tree took three trials on the same placement. With feeds limited
+to 60 um, leaves and port registers that the builder clocked late could no
+longer be moved up: port registers spread from 612.2 to 690.3 ps against a
+mean of 626.6 ps, and hold repair with the 20 ps margin found 3,197
+endpoints and stopped at the resizer's limit (``[ERROR RSZ-0060] Max buffer
+count reached``). With feeds allowed within 150 um the port registers spread
+from 569.4 to 665.2 ps and the free registers from 569.4 to 743.3 ps, so
+the wider reach was not kept. The builder's register tree is only two
+levels deep: each branch net drives up to 15 leaf buffers over about
+170 um, and with BUFx24 leaves their inputs saw up to 132 ps at the slow
+corner. BUFx8 leaves lowered that to 115 ps and the mean register arrival
+from 614 to 592 ps, but the leaves still spread over about 95 ps. The hold
+margin went back to 10 ps.
+
+Figures up to global routing
+----------------------------
+
+The figures of the kept trial are listed below, with the release run's for
+comparison. They are the flow's, at the slow corner for setup and the fast
+corner for hold unless named.
+
+=======================================  ==================  ==================
+Figure                                   Seventh top run     Eighth top run
+=======================================  ==================  ==================
+Register mean after the tree, SS         733.0 ps            603.4 ps
+Register mean after the tree, FF         426.2 ps            336.3 ps
+Tile registers against the mean, SS      -54.9 to +25.8 ps   -3.9 to -0.3 ps
+Free registers, SS                       703.0 to 805.7 ps   573.5 to 682.9 ps
+Port registers, SS                       711.5 to 771.3 ps   580.8 to 666.6 ps
+Registers moved to a nearer leaf         none                41 (24 beyond
+                                                             25 um of any leaf)
+Setup after the tree                     -4.8 ps             -5.6 ps
+Hold after the tree, SS and FF           -2.5 and +7.9 ps    +3.9 and +8.5 ps
+Hold buffers of the tree stage           2,563               4,962
+Global route wire                        648,528 um          579,815 um
+Global route overflow                    0                   0
+Setup at global route, before repair     -78.0 ps            -100.5 ps
+Setup at global route, after repair      -8.2 ps             -44.8 ps
+=======================================  ==================  ==================
+
+The column pairing cut the global route's wire by 68,700 um. Setup at global
+route is now set by the allocation into the grant registers at the tiles'
+pins, for example ``u_merge.bank_requests[27]`` to
+``u_merge.tile_grant[15]`` at -43.0 ps: about 500 ps of allocation logic,
+then 225 ps through seven buffers over about 250 um, captured by a leaf that
+clocks the grant register 36 ps before the launching register. The wire that
+flat timing saw on the grant's path into the tile now lies on this
+register-to-register path, which the flow times and repairs.
+
+A trial on the same placement clocked each tile's grant registers through a
+buffer of their own, aimed 35 ps after the register mean, so that the
+allocation's wire would borrow time from the short path into the tile. Three
+tiles' grant registers came about 60 ps later than aimed, because their leaves
+were already late. The tree stage then ended at +12.9 ps of setup with 3,155
+hold buffers, against -5.6 ps and 4,962 without the trial, but global route
+read -94.1 ps before its repair and -46.1 ps after, no better than the kept
+run's -100.5 and -44.8 ps. The trial was not kept.
