@@ -664,8 +664,10 @@ section 4.1.
 11 Known limits
 ===============
 
-The block is not signed off. The top's ``signoff run`` ends in SIGNOFF FAIL
-with 24 checks passed, and the tile's in SIGNOFF PASS. The open items and the
+The block is not signed off. In the second release run the top's ``signoff
+run`` ended in SIGNOFF FAIL with 24 checks passed, and the tile's in SIGNOFF
+PASS. The eighth top run ran sign-off's timing, clock, electrical, power and
+drop checks on a changed top, not the full run. The open items and the
 checks that were not made in full are listed below. The timing, slew, flat
 timing and round-trip items are also in the project's list of pending items,
 and the checks not made in full are in the Release runs record. The last two
@@ -679,33 +681,31 @@ items were found in the hand-off views.
      - Figure
      - Run
    * - Setup at SS
-     - -10.3 ps on 4 of 9,755 endpoints, from ``u_merge.tile_grant[29]`` to
-       ``u_tile7/wo_grant[1]``, and from ``u_cfg.write_word[9]`` into the pointer
-       SRAM at -7.5 ps and less
-     - Second release run, commit a82ff1b
+     - -15.5 ps on 2 of 9,755 endpoints, the allocation's wire into the grant
+       registers at the tiles' pins (``u_merge.tile_grant[10]``)
+     - Eighth top run, commit 6d209d1
    * - Hold at FF
-     - -6.0 ps on 1 of 9,772 endpoints, ``u_drain.read_mask[1]`` to
-       ``u_drain.line_strb[7]``, in both modes
-     - Second release run, commit a82ff1b
+     - Met, +3.6 ps (the second release run read -6.0 ps)
+     - Eighth top run, commit 6d209d1
    * - Clock pin slew
-     - 126.0 ps at TT on 32 of 3,653 register clock pins, against 60 ps
-     - Second release run, commit a82ff1b
+     - 110.2 ps at TT on 26 of 3,653 register clock pins, against 60 ps
+     - Eighth top run, commit 6d209d1
    * - Port-register skew
-     - 52.1 ps at SS on 2 of 406 ``clk`` port registers (``rst_first_n`` at
-       622 ps against a mean of 674 ps), against 45.5 ps
-     - Second release run, commit a82ff1b
+     - 63.2 ps at SS on 2 of 408 ``clk`` port registers
+       (``u_wcb.line_mask[37]`` at 603.5 ps against a mean of 540.2 ps),
+       against 45.5 ps
+     - Eighth top run, commit 6d209d1
    * - Slew limit
-     - 67 pins over 320 ps at SS, 33 at TT and 58 at FF, worst 379.9 ps on a
-       broadcast bit driven over 188.5 um to two tiles
-     - Second release run, commit a82ff1b
+     - Met, no pin over 320 ps (the second release run read 67)
+     - Eighth top run, commit 6d209d1
    * - Flat timing
-     - Setup -96.8 ps at the slow corner over 213 endpoints, 86.5 ps worse than
-       sign-off through the tile's view (section 10.3)
-     - Second release run, commit a82ff1b
+     - Setup -15.5 ps at the slow corner on 3 endpoints, the same paths as
+       sign-off through the tile's view; hold met (+3.6 ps)
+     - Eighth top run, commit 6d209d1
    * - Write master round trip
      - Full rate up to 126 cycles against the 128 that the architecture plan
-       asked for, and 0.985 beats per cycle at 128 (section 8.2)
-     - Simulation recorded in the specification, section 7.5
+       asked for, and 0.9846 beats per cycle at 128 (section 8.2)
+     - Write master round-trip run, ``make check-axi-round-trip``
    * - SRAMs
      - The five SRAMs are the kit's abstract models, with a typical timing view
        only, no power model and no layout. The GDS holds empty cells for them.

@@ -1087,6 +1087,30 @@ drops of the two levels sum to (1.909% + 0.187%) x 1.25 = 2.62% on VDD and
 (1.897% + 0.168%) x 1.25 = 2.58% on VSS, against 3%. The sum is an upper
 bound, because the top's worst lies in the spine, where no tile draws.
 
+The eighth top run cleared all ten hot spots by spreading the broadcast
+drivers, with no change to the grid. Copy k of the broadcast register now
+feeds the facing tiles k and k + 4 (section 13.2), so each driver stands
+between two pins at the same x and the drivers are spread over the four
+columns instead of packed beside the tiles' edges. The results before and
+after are listed below, from sign-off's drop and timing checks on the
+repaired top.
+
+=====================================  ================  ================
+Figure                                 Second release    Eighth top run
+                                       run
+=====================================  ================  ================
+Worst drop, VDD                        1.909%            1.371%
+Worst drop, VSS                        1.897%            1.454%
+Hot spots under the rule               10                0
+Setup at SS                            -10.3 ps          -15.5 ps
+Hold at FF                             -6.0 ps           +3.6 ps
+=====================================  ================  ================
+
+The worst drop now lies at the buffer banks at the spine's centre
+(``u_wcb.u_bank0`` and ``u_bank1``), under the threshold. With the tile's
+drop of the second release run, the two levels sum at 1.25 times the virus
+power to 1.95% on VDD and 2.03% on VSS.
+
 15 Verification
 ===============
 

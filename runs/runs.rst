@@ -252,6 +252,46 @@ means that the stage did not reach that figure.
      - 0
      - 139.32 x 69.66 um
      - `Release runs <release.rst>`_, second release run
+   * - Top, broadcast copies held under their tiles' pins (stopped)
+     - Placement
+     - none (13)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 632.45 x 200.07 um
+     - `Top closure runs <top_closure.rst>`_, eighth top run
+   * - Top, grant registers clocked 35 ps after the mean (not kept)
+     - Global route
+     - none (13)
+     - -46.1 (5)
+     - -166.5 (5)
+     - +9.6 (5)
+     - 0
+     - \-
+     - 632.45 x 200.07 um
+     - `Top closure runs <top_closure.rst>`_, eighth top run
+   * - Top, eighth run: clk on the north edge, broadcast by column, grant registers at the tiles' pins
+     - Base variant routed and extracted
+     - 6d209d1
+     - -26.5 (14)
+     - -108.7 (14)
+     - -16.3 (14)
+     - 0
+     - 0
+     - 632.45 x 200.07 um
+     - `Top closure runs <top_closure.rst>`_, eighth top run
+   * - Top, eighth run, repair stage and sign-off's timing, clock, electrical and drop checks
+     - GDS and sign-off (part)
+     - 6d209d1
+     - -15.5 (6)
+     - -21.2 (6)
+     - +3.6 (6)
+     - 0
+     - 0
+     - 632.45 x 200.07 um
+     - `Top closure runs <top_closure.rst>`_, eighth top run
 
 The function runs that decided something are recorded in
 `Mutation runs <mutants.rst>`_, `Virus toggle run <virus_toggle.rst>`_ and
@@ -278,3 +318,5 @@ The function runs that decided something are recorded in
      repair, where the run was stopped.
 (12) The flow's final report of the repaired variant, on the extracted
      wires of a layout that still held 736 router markers.
+(13) The eighth top run's flow with that trial's scripts, not committed.
+(14) The flow's final report of the base variant on its extracted wires.

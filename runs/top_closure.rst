@@ -120,3 +120,78 @@ were already late. The tree stage then ended at +12.9 ps of setup with 3,155
 hold buffers, against -5.6 ps and 4,962 without the trial, but global route
 read -94.1 ps before its repair and -46.1 ps after, no better than the kept
 run's -100.5 and -44.8 ps. The trial was not kept.
+
+Routing and the base variant
+----------------------------
+
+Detailed routing ran on 8 threads beside other work and took 51 min, with
+8,824, 1,543, 1,240, 54, 10, 9, 9 and 0 markers by pass. The base variant's
+final report, on its extracted wires, is compared below with the release
+run's.
+
+=======================================  ==================  ==================
+Figure                                   Seventh top run     Eighth top run
+=======================================  ==================  ==================
+Setup, SS                                -31.0 ps            -26.5 ps
+Setup TNS, SS                            -154.1 ps           -108.7 ps
+Hold, SS and FF                          -35.3 and -22.5 ps  -3.7 and -16.3 ps
+Transitions over 250 ps, SS              not read            46, worst 317.5 ps
+=======================================  ==================  ==================
+
+The worst setup endpoints are the grant registers of ``u_tile3`` and
+``u_tile7`` (-26.5 and -25.0 ps), the enable of broadcast copy 2's clock gate
+(-15.8 ps), which the link register drives from the west edge across 380 um,
+and a merge clock gate (-8.0 ps). No pin exceeds the 320 ps of sign-off in
+the flow's reading, against 67 in the release run's sign-off.
+
+Repair stage and sign-off
+-------------------------
+
+The repair stage on the routed top ran as in the release run (slew 10%,
+setup 5 ps and hold 8 ps of margin, every signal wire routed again). The
+tiles' clock pins lay within 13 ps of their target on the extracted wires,
+and the stage found 86 slew misses (115 buffers), 14 setup endpoints and 106
+hold endpoints (56 buffers), changed 271 cells and routed to 0 markers in
+seven passes. The sign-off command then ran the checks that the repair
+affects, and the project's flat timing check followed (``signoff run
+signoff/vsw_top.toml --only slack,clocks,electrical,power,ir``, 10 threads,
+and ``make check-flat``). The figures are compared below with the second
+release run's.
+
+=============================================  ===============  ===============
+Figure                                         Seventh top run  Eighth top run
+=============================================  ===============  ===============
+Repaired variant, flow's setup at SS           -10.3 ps         -15.5 ps
+Repaired variant, flow's hold at FF            -6.0 ps          +3.4 ps
+Sign-off setup at SS                           -10.3 ps,        -15.5 ps,
+                                               4 endpoints      2 endpoints
+Sign-off hold                                  -6.0 ps at FF    +3.6 ps at FF
+Pins over the 320 ps slew limit at SS          67               0
+Register clock pins over 60 ps at TT           32, worst 126.0  26, worst 110.2
+Port registers beyond 45.5 ps of their mean    2, 52.1 ps       2, 63.2 ps
+Port-register mean at SS                       674.1 ps         540.2 ps
+Flat timing, setup at SS                       -96.8 ps         -15.5 ps
+Flat timing, hold at FF                        -6.0 ps          +3.6 ps
+Static drop at the bumps, VDD and VSS          1.909%, 1.897%   1.37%, 1.45%
+Power at virus activity                        111.85 mW        109.42 mW
+=============================================  ===============  ===============
+
+Flat timing now reads the same worst setup as sign-off through the tile's
+views: the grant registers stand beside the pins they drive, so no tile input
+sees the long, slow wire that the views' setup times did not cover. Across
+a tile boundary the worst setup is -2.1 ps (``u_tile3/wo_bank[1]`` to a merge
+clock gate) and the worst hold +4.7 ps. The electrical check passed, so its
+pending row was removed. The drop fell by about a quarter: the second release
+run's ten hot spots were rows of broadcast inverters packed beside the
+tiles' edges (IR hot spots record), and the column pairing spread those drivers
+over the four columns.
+
+Three kinds of miss remain. Two grant registers miss setup by up to 15.5 ps
+on the allocation's wire. ``u_wcb.line_mask[37]`` and one other port
+register are clocked 63.2 ps after their mean, and 26 register clock pins see
+up to 110.2 ps at TT: ``u_drain.notify_valid[6]`` hangs on a leaf whose other
+registers lie 57 um or more away. The tree scripts found 24 registers with
+no leaf buffer within 25 um and left them on their leaves; such a register
+needs a leaf buffer of its own, which the next run must add. The checks not
+run here (drc, lvs, routing, equivalence and the rest) and a full ``make -k
+signoff`` from a clean clone were not run on this flow.

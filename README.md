@@ -13,35 +13,35 @@ built in ASAP7 for 1.1 GHz as a top level with eight hardened copies of one
 ![Routed tile](runs/img/vsw_tile_routed.png)
 
 **Status: not signed off.** `make -k signoff` has run twice from a clean
-clone. The second release run (`runs/release.rst`, built on commit 388a9c3
-and finished on a82ff1b) rebuilt both levels from the RTL to GDS with no
-router marker, ran the project's checks and wrote the hand-off views in
-3 h 30 min. The tile's full `signoff run` ends in SIGNOFF PASS. The top's
-ends in SIGNOFF FAIL with 24 checks passed, among them the design rule
-check on the windows that it draws, LVS, routing, equivalence, crossings
-and the static drop, which now meets its limit. The open items are listed
-in `signoff/pending`:
+clone. In the second release run (`runs/release.rst`, built on commit 388a9c3
+and finished on a82ff1b) the tile's full `signoff run` ended in SIGNOFF PASS
+and the top's in SIGNOFF FAIL with 24 checks passed, among them the design
+rule check on the windows that it draws, LVS, routing, equivalence and
+crossings.
 
-- the top misses setup by 10.3 ps on 4 endpoints, from the merge's grant
-  flops into `u_tile7` and from the configuration's write word into the
-  pointer SRAM, and hold by 6.0 ps at FF on one endpoint in the drain;
-- 32 register clock pins see up to 126.0 ps of slew against 60 ps, 2 port
-  registers lie 52.1 ps from their mean against 45.5 ps, and 67 pins miss
-  the 320 ps slew limit on extracted wires;
-- flat timing across the hierarchy fails at -96.8 ps from the same grant
-  flops into `u_tile7`, 86.5 ps worse than sign-off through the tile's
-  view;
+The eighth top run (`runs/top_closure.rst`, commit 6d209d1) then moved `clk`
+to the north edge beside `cfg_clk`, paired the broadcast copies by column so
+that each drives the two tiles facing it across the spine, and placed each
+tile's grant registers beside its grant pins. It was routed and repaired on
+the same tile, and sign-off's timing, clock, electrical, power and drop
+checks and the project's flat timing check were run on it; a full sign-off
+run and a clean-clone `make -k signoff` were not. Hold now passes at every
+corner, no pin misses the 320 ps slew limit, flat timing reads the same
+worst setup as sign-off through the tile's views (-96.8 ps before), and the
+static drop fell to 1.371% on VDD and 1.454% on VSS with no hot spot left.
+The open items are listed in `signoff/pending`:
+
+- setup misses by 15.5 ps on 2 endpoints, the allocation's wire of about
+  250 um into the grant registers at the tiles' pins, in sign-off and in
+  flat timing;
+- 26 register clock pins see up to 110.2 ps of slew at TT against 60 ps, and
+  2 port registers lie 63.2 ps from their mean against 45.5 ps; the tree
+  scripts leave registers with no leaf within 25 um on distant leaves;
 - the write master keeps full rate for a B round trip of up to 126 cycles,
   not the 128 of the architecture plan, because with registered AW and B
   ports full rate at 128 cycles cannot hold within the 64-burst limit. Its
   own testbench measures 0.9846 beats per cycle at 128 cycles in
   `make check-axi-round-trip`, which fails (`runs/axi_round_trip.rst`).
-
-The hold and slew misses come from the repair stage on the routed top,
-which now routes every net again from its guides. Keeping the base
-variant's wires had stopped the router with DRT-1231 in the sixth top run
-(top routing run, seventh top run). The second routing moved slack and
-slew by more than the stage's margins.
 
 The functional mode declares the scan inputs' setup paths false: with
 `scan_en` low they reach only deselected scan inputs of the chains' first
@@ -49,7 +49,7 @@ flops, which the flat timing check proves on the routed netlists. This
 removed the first release run's worst miss (-179.7 ps on the scan inputs of the
 outer tiles).
 
-![Routed top](runs/img/vsw_top_routed.png)
+![Routed top, eighth top run](runs/img/vsw_top_routed.png)
 
 The RTL is frozen. The tile's outline is 139.32 x 69.66 um (9,705 um²),
 which follows from its 5,269 um² of synthesized cells with scan flops at 58%
@@ -68,7 +68,7 @@ the run that gave it and the commit it was run on.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, setup at SS (placed, before the tree) | 909 ps, WNS >= -45 ps at placement | tile +9.9 ps, top +5.7 ps | tile placement run, 259176f; top placement run, 20c4bfb |
-| Setup and hold at SS and FF, extracted, 5% OCV | slack >= 0 in every mode | tile setup +18.7 ps (SS), hold +1.1 ps (FF); top setup -10.3 ps (SS), hold -6.0 ps (FF) | second release run, a82ff1b |
+| Setup and hold at SS and FF, extracted, 5% OCV | slack >= 0 in every mode | tile setup +18.7 ps (SS), hold +1.1 ps (FF); top setup -15.5 ps (SS), hold +3.6 ps (FF); flat across the hierarchy -15.5 ps and +3.6 ps | tile: second release run, a82ff1b; top and flat: eighth top run, 6d209d1 |
 | Throughput, sustained workload | >= 1.0 primitives per cycle | 1.0000 | bench `test=workload`, 1554568 (CI) |
 | Coded density, sustained workload | 0.75 to 0.999 bits per bin per primitive | 0.9489 | bench `test=workload`, 1554568 (CI) |
 | Word latency without contention | <= 16 cycles | 12 cycles, one word in each tile | `make check-latency`, 54cdd9b |
@@ -78,8 +78,8 @@ the run that gave it and the commit it was run on.
 | Tile outline | 2:1 at 58% starting utilization | 139.32 x 69.66 um with scan, 58% at the floorplan | tile routing run (second run), a2d2626 |
 | Tile routing | M1 to M6, no violation | M2 to M6, 0 router and DRC-deck violations | tile routing run (second run), a2d2626; second release run, a82ff1b |
 | Scan flush | every chain shifts | tile 4 x 1,725 flops; top 17 chains, 58,853 flops | `make check-scan-tile` and `check-scan-top` in the second release run, a82ff1b |
-| Top channels, keep-out, pin sides | <= 10 um, 40 x 40 um, link west, AXI4 east, AXI4-Lite north | met, also on the routed top (1,357 items) | `make check-floorplan`, 6106b1a; `make check-floorplan-final` in the second release run, a82ff1b |
-| Static IR drop at virus power | tile <= 0.4%, top <= 2.0% | tile 0.187% VDD, 0.168% VSS; top 1.909% VDD, 1.897% VSS at the bumps (maps in `runs/img/`) | second release run, a82ff1b |
+| Top channels, keep-out, pin sides | <= 10 um, 40 x 40 um, link west, AXI4 east, AXI4-Lite north | met, also on the routed top (1,357 items); `clk` on the north edge since 6d209d1 | `make check-floorplan`, 6106b1a and in CI on 6d209d1; `make check-floorplan-final` in the second release run, a82ff1b |
+| Static IR drop at virus power | tile <= 0.4%, top <= 2.0%; both levels together <= 3% at 1.25 times virus power | tile 0.187% VDD, 0.168% VSS; top 1.371% VDD, 1.454% VSS at the bumps (maps in `runs/img/`); together at 1.25 times 1.95% VDD, 2.03% VSS (scaled); no hot spot at either level, against ten at the top in the second release run (`runs/ir_hotspots.rst`) | tile: second release run, a82ff1b; top: eighth top run, 6d209d1 |
 | Virus toggle rate | >= 1.5 x workload per flop | 1.913 | `make check-toggle`, 51ecb0c; again in the second release run, a82ff1b |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95%; tile 96.7% and 100% with its own bench for the request order (93.3% on the top's bench alone, the release figure) | `signoff --only mutants`, top 1554568; tile with its own bench (mutation runs, request order of the tile) |
 | Control outputs after reset, four-state | no X or Z | none | `make check-reset`, 54cdd9b |
@@ -117,6 +117,7 @@ both levels, the floorplan and scan-chain check and the SLVT check.
 | `make check-scan-tile`, `check-scan-top` | Scan shift through every chain of a level's final netlist |
 | `make check-flat` | Flat timing of the top with its tiles' netlists and parasitics |
 | `make check-toggle` | Virus against workload toggle rate per flop |
+| `make check-axi-round-trip` | The write master's unit bench at a B round trip of 128 cycles (`AXI_TRIP`), which must keep full rate; it fails, a listed miss |
 | `make handoff` | `build/handoff/` from the databases that sign-off judged (tile flow variant `base`, top `eco`), with each level's verdict: GDS, netlist and SPEF of both levels, LEF and Liberty by corner, SDC by mode, the virus and workload vectors with SAIF from the final netlists, and the sign-off drop maps, listed in `MANIFEST.txt` with size, SHA-256, run and commit; any missing input fails it |
 | `make -k signoff` | Every level from a clean checkout to GDS, `signoff run` on each, the project's checks and the hand-off views in `build/handoff/` |
 
