@@ -186,6 +186,11 @@ run's ten hot spots were rows of broadcast inverters packed beside the
 tiles' edges (IR hot spots record), and the column pairing spread those drivers
 over the four columns.
 
+The project's checks on the repaired top pass: the floorplan targets on the
+routed database (1,357 items), the scan flush through all 17 chains and
+58,853 flops, and the SLVT share (tile 9.74%, top 4.77%, all levels 9.33%,
+against 32%). They were run by their scripts on this run's databases.
+
 Three kinds of miss remain. Two grant registers miss setup by up to 15.5 ps
 on the allocation's wire. ``u_wcb.line_mask[37]`` and one other port
 register are clocked 63.2 ps after their mean, and 26 register clock pins see
