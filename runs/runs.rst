@@ -292,6 +292,16 @@ means that the stage did not reach that figure.
      - 0
      - 632.45 x 200.07 um
      - `Top closure runs <top_closure.rst>`_, eighth top run
+   * - Top, own leaf buffers for registers far from every leaf (not kept)
+     - Clock tree
+     - none (13)
+     - -41.3 (10)
+     - -83.8 (10)
+     - +8.5 (10)
+     - \-
+     - \-
+     - 632.45 x 200.07 um
+     - `Top closure runs <top_closure.rst>`_, eighth top run
 
 The function runs that decided something are recorded in
 `Mutation runs <mutants.rst>`_, `Virus toggle run <virus_toggle.rst>`_ and

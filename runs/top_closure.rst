@@ -200,3 +200,16 @@ no leaf buffer within 25 um and left them on their leaves; such a register
 needs a leaf buffer of its own, which the next run must add. The checks not
 run here (drc, lvs, routing, equivalence and the rest) and a full ``make -k
 signoff`` from a clean clone were not run on this flow.
+
+A trial after the run gave the registers with no leaf within 25 um leaf
+buffers of their own, one for each group of them within 25 um, fed from
+their old leaf's feed. On the eighth run's placement the tree scripts added
+six such buffers for 24 registers, the free registers then spread from 573.3
+to 654.1 ps instead of 573.5 to 682.9 ps, and the port registers from 577.0
+to 653.4 ps. The tree stage's setup, however, fell from -5.6 to -41.3 ps, at
+``u_merge.tile_grant[15]``: the grant registers beside the tiles' pins are
+among those registers, and without the long leaf wire their clock comes
+earlier, which the allocation's wire into them cannot afford. The change was
+not kept. It needs the grant registers clocked after the mean on purpose,
+which the earlier trial of this record did without a gain at global route,
+or a grant register that the allocation reaches in a cycle of its own.
