@@ -107,20 +107,21 @@ The port budgets count from the mean clock arrival at the port registers
 (section 4.1). The chip's flops on the far side of an interface must therefore
 be clocked at that arrival, so the chip's tree reaches the block's clock pin
 earlier than its own leaves by the block's insertion delay. The mean arrivals
-that sign-off measured are listed below, with the widest spread of a port
-register from its mean.
+that sign-off measured in the eighth top run, with ``clk`` on the north edge,
+are listed below with the widest spread of a port register from its mean.
 
 =========  ========  ========  ========  ==============  =======================
 Clock      SS        TT        FF        Port registers  Spread at SS (limit)
 =========  ========  ========  ========  ==============  =======================
-clk        674.1 ps  531.9 ps  451.9 ps  406             52.1 ps (45.5 ps)
-cfg_clk    724.2 ps  534.1 ps  421.9 ps  103             9.7 ps (90.9 ps)
+clk        540.2 ps  415.1 ps  345.7 ps  408             63.2 ps (45.5 ps)
+cfg_clk    563.3 ps  415.4 ps  328.0 ps  103             16.1 ps (90.9 ps)
 =========  ========  ========  ========  ==============  =======================
 
 Since the two clocks must also be aligned at the pins, the AXI4-Lite master's
-flops are clocked 50.1 ps later than those of the setup unit and the fabric at
-SS, and 30.0 ps earlier at FF. The ``clk`` spread of 52.1 ps at SS is a known
-miss (section 11).
+flops are clocked 23.1 ps later than those of the setup unit and the fabric at
+SS, and 17.7 ps earlier at FF. The ``clk`` spread of 63.2 ps at SS is a known
+miss (section 11). The second release run, with ``clk`` on the west edge, read
+674.1 ps for ``clk`` and 724.2 ps for ``cfg_clk`` at SS.
 
 The top's views also state the clock-tree paths of both clocks. Those of
 ``clk`` are not consistent (section 10.2), so the chip should take the
