@@ -10,7 +10,7 @@ stream pointers are reached over AXI4-Lite at half the core clock. It is
 built in ASAP7 for 1.1 GHz as a top level with eight hardened copies of one
 12-bin tile, four 128 x 64 1R1W buffer SRAMs and one 128 x 64 pointer SRAM.
 
-![Routed tile](runs/img/vsw_tile_routed.png)
+![Routed top, eighth top run](runs/img/vsw_top_routed.png)
 
 **Status: not signed off.** `make -k signoff` has run twice from a clean
 clone. In the second release run (`runs/release.rst`, built on commit 388a9c3
@@ -49,7 +49,7 @@ flops, which the flat timing check proves on the routed netlists. This
 removed the first release run's worst miss (-179.7 ps on the scan inputs of the
 outer tiles).
 
-![Routed top, eighth top run](runs/img/vsw_top_routed.png)
+![Routed tile, second release run](runs/img/vsw_tile_routed.png)
 
 The RTL is frozen. The tile's outline is 139.32 x 69.66 um (9,705 um²),
 which follows from its 5,269 um² of synthesized cells with scan flops at 58%
