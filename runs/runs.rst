@@ -252,6 +252,16 @@ means that the stage did not reach that figure.
      - 0
      - 139.32 x 69.66 um
      - `Release runs <release.rst>`_, second release run
+   * - Top, repair stage in rounds on changed nets (trial on the second release run's databases)
+     - Repair stage round 1, routing not converged; round 2 stopped
+     - 0e704b7 (13)
+     - -8.0 (13)
+     - -17.8 (13)
+     - -3.1 (13)
+     - \-
+     - 354
+     - 632.45 x 200.07 um
+     - `Top routing run <top_route.rst>`_, ECO stage on changed nets
 
 The function runs that decided something are recorded in
 `Mutation runs <mutants.rst>`_ and `Virus toggle run <virus_toggle.rst>`_.
@@ -277,3 +287,6 @@ The function runs that decided something are recorded in
      repair, where the run was stopped.
 (12) The flow's final report of the repaired variant, on the extracted
      wires of a layout that still held 736 router markers.
+(13) Sign-off's slack check on round 1's database, which still held 354
+     router markers. The stage ran in a version that differs from that
+     commit in two points named in the record.
