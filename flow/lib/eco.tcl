@@ -262,13 +262,12 @@ proc unrouted_nets { block } {
   return $count
 }
 
-# The router computes the pins' access points afresh in each session, and
-# they need not include the point at which a kept wire meets its pin. When a
-# pass rips such a wire up beside a changed cell, the router stops with
-# DRT-1231 (a pin without an access point) on a net that the repair did not
-# touch, as in the sixth and seventh top runs. The named pin's net and the
-# nets of every cell beside a changed cell then lose their wires, and the
-# block is routed again, at most ECO_ROUTE_ATTEMPTS times in all.
+# The router can stop with DRT-1231 (a pin without an access point) on a
+# net that the repair did not touch. On the top it stops so on the same
+# scan-enable pin even when the routed base variant is routed again
+# unchanged. The named pin's net and the nets of every cell beside a changed
+# cell then lose their wires, and the block is routed again, at most
+# ECO_ROUTE_ATTEMPTS times in all.
 set drc_report $::env(REPORTS_DIR)/5_eco_round${round}_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 set ::route_summary {}
