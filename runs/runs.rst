@@ -282,6 +282,16 @@ means that the stage did not reach that figure.
      - 0
      - 632.45 x 200.07 um
      - `Top closure runs <top_closure.rst>`_, eighth top run
+   * - Top, repair stage in rounds on changed nets (trial on the second release run's databases)
+     - Repair stage round 1, routing not converged; round 2 stopped
+     - 0e704b7 (15)
+     - -8.0 (15)
+     - -17.8 (15)
+     - -3.1 (15)
+     - \-
+     - 354
+     - 632.45 x 200.07 um
+     - `Top routing run <top_route.rst>`_, ECO stage on changed nets
    * - Top, eighth run, repair stage and sign-off's timing, clock, electrical and drop checks
      - GDS and sign-off (part)
      - 6d209d1
@@ -330,3 +340,6 @@ The function runs that decided something are recorded in
      wires of a layout that still held 736 router markers.
 (13) The eighth top run's flow with that trial's scripts, not committed.
 (14) The flow's final report of the base variant on its extracted wires.
+(15) Sign-off's slack check on round 1's database, which still held 354
+     router markers. The stage ran in a version that differs from that
+     commit in two points named in the record.
