@@ -67,30 +67,18 @@ top-bumps: top-floorplan
 # ----------------------------------------------------------------------------
 
 # Slew, setup and hold repair on the routed, extracted top in flow variant
-# eco, in rounds that each route only the nets they change and judge the
-# result on their own extracted parasitics, then the stock final report and
-# GDS of that variant. The sign-off, the views and the hand-off read this
-# variant.
+# eco, then the stock final report and GDS of that variant. The sign-off,
+# the views and the hand-off read this variant.
 TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
 
 TOP_ECO_SCRIPTS = flow/lib/eco.tcl flow/vsw_top/eco_clocks.tcl flow/vsw_top/clock_tree.tcl
 
-# A round that leaves no violation, or the last one, writes 6_1_fill.odb
-# and so ends the loop
-TOP_ECO_ROUNDS = 3
-TOP_ECO_ROUND_FLOW = $(TOP_ECO_FLOW) ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_ROUTE_ATTEMPTS=3 \
-                     ECO_DATABASE=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
-                     ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=5 ECO_SLEW_MARGIN=10 \
-                     ECO_PRE_REPAIR_TCL=flow/vsw_top/eco_clocks.tcl RUN_SCRIPT=flow/lib/eco.tcl
-
 $(TOP_FINAL_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_ECO_SCRIPTS)
 	mkdir -p $(foreach folder,objects logs reports results,build/vsw_top/$(folder)/asap7/vsw_top/eco)
 	cp -r build/vsw_top/objects/asap7/vsw_top/base/. build/vsw_top/objects/asap7/vsw_top/eco/
-	rm -f $(TOP_FINAL_RESULTS)/6_1_fill.odb $(TOP_FINAL_RESULTS)/5_eco_round*
-	for round in $$(seq $(TOP_ECO_ROUNDS)); do \
-	  if [ -e $(TOP_FINAL_RESULTS)/6_1_fill.odb ]; then break; fi; \
-	  $(TOP_ECO_ROUND_FLOW) ECO_ROUND=$$round RUN_LOG_NAME_STEM=5_eco_round$$round run || exit 1; \
-	done
+	$(TOP_ECO_FLOW) ECO_DATABASE=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=5 ECO_SLEW_MARGIN=10 \
+	  ECO_PRE_REPAIR_TCL=flow/vsw_top/eco_clocks.tcl RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_eco run
 	$(TOP_ECO_FLOW) do-6_report do-gds
 
 # The repaired top's GDS holds the tile's GDS too, so it is merged again
