@@ -74,10 +74,10 @@ the run that gave it and the commit it was run on.
 | Word latency without contention | <= 16 cycles | 12 cycles, one word in each tile | `make check-latency`, 54cdd9b |
 | Tile cells | <= 52,000 (planned 26,000) | 33,220 after synthesis | tile sizing run, 259176f |
 | Top cells (own logic) | <= 28,000 (planned 14,000) | 16,707 after synthesis, 13 macros included | top placement run, 20c4bfb |
-| SLVT share | <= 32% of cells | tile 9.74%, top 2.74%, all levels 9.21% (routed) | `make checks` in the second release run, a82ff1b |
+| SLVT share | <= 32% of cells | tile 9.74%, top 4.77%, all levels 9.33% (routed; 2.74% and 9.21% in the second release run) | `check_slvt.py` on the eighth top run, 6d209d1 |
 | Tile outline | 2:1 at 58% starting utilization | 139.32 x 69.66 um with scan, 58% at the floorplan | tile routing run (second run), a2d2626 |
 | Tile routing | M1 to M6, no violation | M2 to M6, 0 router and DRC-deck violations | tile routing run (second run), a2d2626; second release run, a82ff1b |
-| Scan flush | every chain shifts | tile 4 x 1,725 flops; top 17 chains, 58,853 flops | `make check-scan-tile` and `check-scan-top` in the second release run, a82ff1b |
+| Scan flush | every chain shifts | tile 4 x 1,725 flops; top 17 chains, 58,853 flops | `make check-scan-tile` and `check-scan-top` in the second release run, a82ff1b; `check_scan.py` on the eighth top run, 6d209d1 |
 | Top channels, keep-out, pin sides | <= 10 um, 40 x 40 um, link west, AXI4 east, AXI4-Lite north | met, also on the routed top (1,357 items); `clk` on the north edge since 6d209d1 | `make check-floorplan`, 6106b1a and in CI on 6d209d1; `make check-floorplan-final` in the second release run, a82ff1b |
 | Static IR drop at virus power | tile <= 0.4%, top <= 2.0%; both levels together <= 3% at 1.25 times virus power | tile 0.187% VDD, 0.168% VSS; top 1.371% VDD, 1.454% VSS at the bumps (maps in `runs/img/`); together at 1.25 times 1.95% VDD, 2.03% VSS (scaled); no hot spot at either level, against ten at the top in the second release run (`runs/ir_hotspots.rst`) | tile: second release run, a82ff1b; top: eighth top run, 6d209d1 |
 | Virus toggle rate | >= 1.5 x workload per flop | 1.913 | `make check-toggle`, 51ecb0c; again in the second release run, a82ff1b |
