@@ -151,6 +151,21 @@ proc net_distance { net x y } {
   return [expr {$nearest eq {} ? 1e12 : $nearest}]
 }
 
+# The cell of a list nearest to a point in dbu, and its distance
+proc nearest_cell { cells x y } {
+  set nearest  {}
+  set distance {}
+  foreach cell $cells {
+    lassign [$cell getLocation] cell_x cell_y
+    set length [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+    if {$distance eq {} || $length < $distance} {
+      set nearest  $cell
+      set distance $length
+    }
+  }
+  return [list $nearest $distance]
+}
+
 # New buffer between a net and all its loads, placed at a point in dbu
 proc buffer_loads { net master name x y } {
   set block  [ord::get_db_block]
@@ -484,16 +499,7 @@ proc gather_leaf_outliers { root reach } {
       if {abs($x - $leaf_x) + abs($y - $leaf_y) <= $reach} {
         continue
       }
-      set nearest  {}
-      set distance {}
-      foreach other $leaves {
-        lassign [$other getLocation] other_x other_y
-        set length [expr {abs($x - $other_x) + abs($y - $other_y)}]
-        if {$distance eq {} || $length < $distance} {
-          set nearest  $other
-          set distance $length
-        }
-      }
+      lassign [nearest_cell $leaves $x $y] nearest distance
       if {$distance > $reach} {
         puts [format "Register clock pin %s lies %.1f um from the nearest leaf, left on its own" \
                 [pin_name $iterm] [expr {$distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]

@@ -99,8 +99,8 @@ export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
 
 # The link's and the AXI4 master's registers are held to bands of the
 # spine at their pin edges during global placement (widths in um), and the
-# bands are lifted before legalization. The broadcast copies and the grant
-# registers are placed at the tiles' pins and held there until then.
+# bands are lifted before legalization. The grant registers are placed at
+# the tiles' pins and held there until then.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/regions.tcl
 export PRE_GLOBAL_PLACE_TCL         = $(DESIGN_DIR)/pin_registers.tcl
 export PRE_DETAIL_PLACE_TCL         = $(DESIGN_DIR)/regions_release.tcl

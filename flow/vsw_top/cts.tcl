@@ -70,17 +70,8 @@ dict for {sram pins} $srams {
     set y [expr {$y + [$box yCenter] / [llength $pins]}]
   }
 
-  set nearest  {}
-  set distance {}
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance eq {} || $length < $distance} {
-      set nearest  $leaf
-      set distance $length
-    }
-  }
-  set feeds [tree_feeds [[input_pin $nearest] getNet] 5]
+  set nearest [lindex [nearest_cell $leaves $x $y] 0]
+  set feeds   [tree_feeds [[input_pin $nearest] getNet] 5]
 
   set name   [string map {. _} [$sram getName]]
   set buffer [place_buffer [lindex $sizes 2] clkbuf_$name $x $y]

@@ -21,8 +21,7 @@ foreach name {link_ports axi_ports} {
   puts "Region $name released"
 }
 
-# The broadcast and grant registers held at the tiles' pins are legalized
-# with the rest
+# The grant registers held at the tiles' pins are legalized with the rest
 set released 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
@@ -30,4 +29,4 @@ foreach inst [$block getInsts] {
     incr released
   }
 }
-puts "Registers at the tiles' pins released: $released"
+puts "Grant registers at the tiles' pins released: $released"
