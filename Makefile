@@ -203,7 +203,10 @@ include scripts/scan.mk
 # the project's own checks on the final databases, and the hand-off views.
 # Use make -k: a level that misses still lets the others run, and the
 # summary at the end fails unless every verdict is SIGNOFF PASS.
-SIGNOFF_OUT = build/signoff
+# SIGNOFF_FLAGS=--release applies the release bars, under which a pending
+# item fails
+SIGNOFF_OUT   = build/signoff
+SIGNOFF_FLAGS ?=
 FINAL_ODBS  = SLVT_TILE_ODB=$(TILE_RESULTS)/6_final.odb SLVT_TOP_ODB=$(TOP_FINAL_RESULTS)/6_final.odb
 
 .PHONY: signoff signoff-tile signoff-top signoff-checks handoff
@@ -215,13 +218,13 @@ signoff: signoff-tile signoff-top signoff-checks handoff
 
 signoff-tile: tile-final
 	mkdir -p $(SIGNOFF_OUT)
-	-signoff run signoff/vsw_tile.toml --out $(SIGNOFF_OUT)/vsw_tile -j $(SIGNOFF_CORES) \
+	-signoff run signoff/vsw_tile.toml --out $(SIGNOFF_OUT)/vsw_tile -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	  > $(SIGNOFF_OUT)/vsw_tile.log 2>&1
 	tail -3 $(SIGNOFF_OUT)/vsw_tile.log
 
 # The top reads the tile's run for its levels check, so the tile goes first
 signoff-top: top-final signoff-tile
-	-signoff run signoff/vsw_top.toml --out $(SIGNOFF_OUT)/vsw_top -j $(SIGNOFF_CORES) \
+	-signoff run signoff/vsw_top.toml --out $(SIGNOFF_OUT)/vsw_top -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	  > $(SIGNOFF_OUT)/vsw_top.log 2>&1
 	tail -3 $(SIGNOFF_OUT)/vsw_top.log
 
