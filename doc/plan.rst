@@ -932,6 +932,23 @@ The register mean was 733 ps with ``clk`` on the west edge, where the trunk
 crossed half the die (seventh top run). The figures reached are recorded in
 the top closure runs.
 
+The repair stage on the routed top edits the tree again on the extracted
+wires of the base variant, before it repairs (``eco_sinks.tcl``):
+
+7. A clock buffer whose input sees more than 100 ps at the slow corner is
+   fed through a repeater halfway along its wire. Repairs on the long
+   branch wires had left leaf and port-register buffers at the end of
+   80 um wires, 45 ps late.
+8. On a clock net whose register pins see more than 60 ps at the slow
+   corner, registers more than 20 um from the buffer move to a buffer of
+   their own at their centre, delayed to the arrival that they had.
+9. A grant register whose setup slack is under 10 ps is clocked later
+   through delay buffers of its own (useful skew), by at most half the
+   difference between the slack out of it and the slack into it, and
+   keeping 15 ps of hold slack at its data input. The grant registers
+   stand at the tiles' pins with over 50 ps to spare on their paths into
+   the tiles, while the allocation reaches them over about 250 um.
+
 13.6 Margins by stage
 ---------------------
 

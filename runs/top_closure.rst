@@ -213,3 +213,84 @@ earlier, which the allocation's wire into them cannot afford. The change was
 not kept. It needs the grant registers clocked after the mean on purpose,
 which the earlier trial of this record did without a gain at global route,
 or a grant register that the allocation reaches in a cycle of its own.
+
+Tree edits on the routed top
+============================
+
+The repair stage now edits the clock tree on the extracted wires of the
+routed base variant before it repairs (specification, section 13.5, items 7
+to 9). Both trials below start from the eighth top run's routed base variant
+and the same tile; they differ only in the margins of the repair stage.
+
+Cause
+-----
+
+The eighth run's remaining misses came from the tree's last level and from
+the grant registers:
+
+- Two repair buffers on the west branch (``wire13504`` and ``wire13506``)
+  drove leaf and port-register buffers up to 80 um away. Their inputs saw up
+  to 157.1 ps at the slow corner, and the ten leaves behind them ran about
+  45 ps after the others.
+- Leaf ``clkbuf_leaf_39_clk_regs`` carried ``u_drain.notify_valid[6]`` 70.7 um
+  away, and ``clkbuf_leaf_34_clk_regs`` the grant registers of ``u_tile3``
+  over 50 um away. Every register on such a leaf saw a slow edge, up to
+  110.2 ps at TT.
+- The grant registers beside the tiles' pins had +82 ps of setup slack or
+  more on the paths out of them, into the tiles and the link unit, and as
+  little as -15.5 ps on the allocation's wire into them.
+
+Edits
+-----
+
+The stage added two repeaters ahead of twelve slow buffer inputs, moved 35
+registers from twelve overloaded nets to buffers of their own, delayed to
+their former arrival by up to four delay buffers, and clocked grant registers
+later by one or two delay buffers each. The stage's log reads:
+
+.. code-block:: text
+
+   Slow buffer inputs: 2 repeaters
+   Far sinks: 35 clock pins moved to 12 buffer copies
+   Grant skew: 3 shifts of grant registers below 10 ps of setup slack
+   ECO cells new, resized or moved: 292, nets with new guides: 498
+   ECO routing markers left: 0
+
+After the edits, the timer's incremental update had left stale required
+times: ``sta::worst_slack`` read -1,065.6 ps at the output of a dummy load
+of the tree while no path report showed a miss. The script now forces a full
+timing update after each kind of edit.
+
+First trial
+-----------
+
+The first trial kept the stage's margins of the eighth run (setup 5 ps,
+hold 8 ps) and aimed the grant registers at 10 ps of setup slack. It routed
+to 0 markers. Sign-off then ran ``signoff run signoff/vsw_top.toml -D
+top_variant=eco2 --only slack,clocks,electrical,power,ir`` (4 threads).
+
+=============================================  ===============  ===============
+Figure                                         Eighth top run   First trial
+=============================================  ===============  ===============
+Sign-off setup at SS                           -15.5 ps,        -13.6 ps,
+                                               2 endpoints      4 endpoints
+Sign-off hold at FF                            +3.6 ps          -4.5 ps,
+                                                                4 endpoints
+Pins over the 320 ps slew limit at SS          0                0
+Register clock pins over 60 ps at TT           26, worst 110.2  0, worst 49.6
+Port registers beyond 45.5 ps of their mean    2, 63.2 ps (SS)  3, 68.4 ps (SS)
+Static drop, VDD and VSS                       1.37%, 1.45%     1.37%, 1.45%
+Power at virus activity                        109.42 mW        109.47 mW
+=============================================  ===============  ===============
+
+The clock pin slew is met with 10 ps to spare. Setup and hold drifted from
+the stage's estimates to the extracted wires: ``u_merge.tile_grant[31]``,
+which the edits had left above the 10 ps aim and so did not delay, read
+-13.6 ps, and scan links into ``rst_core_n`` and ``u_merge.tile_grant[22]``,
+repaired to +8 ps of hold, read -4.5 ps. The port register
+``u_wcb.line_mask[37]``, the last register of scan chain 10 and so on a path
+to ``scan_out[10]``, hangs on ``clkbuf_port_core_5`` behind one of the
+repeaters. The repeater added 51.5 ps while the buffer's own delay fell from
+107.9 to 61.7 ps, so the register stayed late (610.7 ps against a mean of
+542.3 ps at SS). The repeaters do not move a port register that is late
+because its whole branch is late.

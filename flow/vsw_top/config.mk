@@ -149,6 +149,18 @@ export TOP_CLOCK_FEED_REACH = 60
 
 export POST_CTS_TCL           = $(DESIGN_DIR)/cts.tcl
 
+# The repair stage on the routed top (eco_sinks.tcl) feeds a clock buffer
+# whose input sees more than the first slew (ps, slow corner) through a
+# repeater; moves the registers beyond the reach (um) from their buffer,
+# on nets whose register pins see more than the second slew, to a buffer
+# of their own; and clocks a grant register later while its setup slack is
+# under the target (ps), keeping the last figure's hold slack (ps)
+export TOP_ECO_BUFFER_SLEW  = 100
+export TOP_ECO_SINK_REACH   = 20
+export TOP_ECO_SINK_SLEW    = 60
+export TOP_ECO_SKEW_TARGET  = 10
+export TOP_ECO_SKEW_HOLD    = 15
+
 # Margins cover the drift from each repair to the next stage that repairs
 # again, as the seventh top run measured it: setup lost 23 ps and hold 25
 # to 38 ps from global route to the extracted base variant, whose long

@@ -143,3 +143,6 @@ foreach entry $eco_tiles {
   puts [format "Tile clock %-12s now %.1f ps, the nets touched without wires" \
           [pin_name $iterm] [clock_arrival [pin_name $iterm]]]
 }
+
+# Far register clock pins and the grant registers' skew
+source [file join $::env(DESIGN_DIR) eco_sinks.tcl]

@@ -71,7 +71,7 @@ top-bumps: top-floorplan
 # the views and the hand-off read this variant.
 TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
 
-TOP_ECO_SCRIPTS = flow/lib/eco.tcl flow/vsw_top/eco_clocks.tcl flow/vsw_top/clock_tree.tcl
+TOP_ECO_SCRIPTS = flow/lib/eco.tcl flow/vsw_top/eco_clocks.tcl flow/vsw_top/eco_sinks.tcl flow/vsw_top/clock_tree.tcl
 
 $(TOP_FINAL_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_ECO_SCRIPTS)
 	mkdir -p $(foreach folder,objects logs reports results,build/vsw_top/$(folder)/asap7/vsw_top/eco)
