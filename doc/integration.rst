@@ -665,13 +665,12 @@ section 4.1.
 11 Known limits
 ===============
 
-The block is not signed off. In the second release run the top's ``signoff
-run`` ended in SIGNOFF FAIL with 24 checks passed, and the tile's in SIGNOFF
-PASS. The eighth top run ran sign-off's timing, clock, electrical, power and
-drop checks on a changed top, not the full run. The open items and the
-checks that were not made in full are listed below. The timing, slew, flat
-timing and round-trip items are also in the project's list of pending items,
-and the checks not made in full are in the Release runs record. The last two
+The block is not signed off. In release 1.0 (third release run, commit
+30fe307) the top's ``signoff run --release`` ended in SIGNOFF FAIL with 26
+checks passed, and the tile's in SIGNOFF PASS. The open items and the checks
+that were not made in full are listed below. The timing, clock, flat timing
+and round-trip items are also in the project's list of pending items, and
+the checks not made in full are in the Release runs record. The last two
 items were found in the hand-off views.
 
 .. list-table::
@@ -682,27 +681,28 @@ items were found in the hand-off views.
      - Figure
      - Run
    * - Setup at SS
-     - -15.5 ps on 2 of 9,755 endpoints, the allocation's wire into the grant
-       registers at the tiles' pins (``u_merge.tile_grant[10]``)
-     - Eighth top run, commit 6d209d1
+     - -44.3 ps on 8 of 9,755 endpoints, the allocation's wire into the grant
+       registers at the tiles' pins (``u_merge.tile_grant[15]``); the eighth
+       top run read -15.5 ps on 2 endpoints
+     - Release 1.0, commit 30fe307
    * - Hold at FF
-     - Met, +3.6 ps (the second release run read -6.0 ps)
-     - Eighth top run, commit 6d209d1
+     - Met, +4.7 ps
+     - Release 1.0, commit 30fe307
    * - Clock pin slew
-     - 110.2 ps at TT on 26 of 3,653 register clock pins, against 60 ps
-     - Eighth top run, commit 6d209d1
+     - 109.3 ps at TT on 19 of 3,653 register clock pins, against 60 ps
+     - Release 1.0, commit 30fe307
    * - Port-register skew
-     - 63.2 ps at SS on 2 of 408 ``clk`` port registers
-       (``u_wcb.line_mask[37]`` at 603.5 ps against a mean of 540.2 ps),
+     - 59.0 ps at SS on 3 of 408 ``clk`` port registers
+       (``u_wcb.line_mask[37]`` at 599.1 ps against a mean of 540.2 ps),
        against 45.5 ps
-     - Eighth top run, commit 6d209d1
+     - Release 1.0, commit 30fe307
    * - Slew limit
-     - Met, no pin over 320 ps (the second release run read 67)
-     - Eighth top run, commit 6d209d1
+     - Met, no pin over 320 ps
+     - Release 1.0, commit 30fe307
    * - Flat timing
-     - Setup -15.5 ps at the slow corner on 3 endpoints, the same paths as
-       sign-off through the tile's view; hold met (+3.6 ps)
-     - Eighth top run, commit 6d209d1
+     - Setup -44.3 ps at the slow corner on 8 endpoints, the same paths as
+       sign-off through the tile's view; hold met (+4.7 ps)
+     - Release 1.0, commit 30fe307
    * - Write master round trip
      - Full rate up to 126 cycles against the 128 that the architecture plan
        asked for, and 0.9846 beats per cycle at 128 (section 8.2)
@@ -715,9 +715,9 @@ items were found in the hand-off views.
        figures are estimates.
      - Every run
    * - Design rules
-     - The deck ran on 269 of the die's 1,344 windows. 322,552 markers in 17
+     - The deck ran on 269 of the die's 1,344 windows. 318,264 markers in 18
        rules that stock blocks also break were not judged.
-     - Second release run, commit a82ff1b
+     - Release 1.0, commit 30fe307
    * - LVS
      - The kit has no LVS deck. The metal and vias were traced to the cells'
        pins, no device was extracted, and the tiles were not checked inside at
@@ -725,11 +725,11 @@ items were found in the hand-off views.
      - Second release run, commit a82ff1b
    * - Antennas
      - Not checked, because the kit has no antenna rules
-     - Second release run, commit a82ff1b
+     - Release 1.0, commit 30fe307
    * - Locked limits
      - The lock check was not applicable, because the release clone had no
        locked limits beside it
-     - Second release run, commit a82ff1b
+     - Release 1.0, commit 30fe307
    * - Keep-out in the LEF
      - The LEF's obstruction covers the keep-out on every layer, so the chip
        cannot place the sensor there from the abstract alone (section 6.1)

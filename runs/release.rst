@@ -2,10 +2,155 @@
 Release runs
 ============
 
-``make -k signoff`` has run twice from a fresh clone, each time in an empty
-folder with an empty home folder and only the tools' paths set, as ``make
--k signoff NUM_CORES=14 SIGNOFF_CORES=14``. The second run is the latest
-state of both levels.
+``make -k signoff`` has run three times from a fresh clone, each time in an
+empty folder with an empty home folder and only the tools' paths set. The
+third run, on commit 30fe307, is release 1.0. It applied the release bars
+(``SIGNOFF_FLAGS=--release``), under which an item on the pending list
+fails instead of staying open.
+
+Third release run: release 1.0
+==============================
+
+``make -k signoff NUM_CORES=11 SIGNOFF_CORES=11 SIGNOFF_FLAGS=--release``
+ran from a fresh clone of commit 30fe307. It rebuilt both levels from the
+RTL to GDS, ran ``signoff run --release`` on each, the project's checks on
+the final databases, and wrote the hand-off folder. The thread counts were
+fixed. Trials of the repair stage on the eighth top run's databases (top
+closure runs, tree edits on the routed top) shared the machine on four
+threads, so the wall times below are those of a shared machine.
+
+=====================================  ==========  ===========================
+Part                                   Time        Result
+=====================================  ==========  ===========================
+Tile, synthesis to GDS                 54 min      0 router markers
+Tile sign-off                          8 min       SIGNOFF PASS
+Tile views, one corner per session     1 min       LEF and three Liberty views
+Top, synthesis to placement            5 min
+Top, clock tree                        6 min
+Top, global route and repair           15 min      no overflow
+Top, detailed routing                  32 min      0 router markers
+Top, fill, GDS and final report        6 min
+Top, repair stage                      33 min      0 router markers
+Top, repaired variant's report, GDS    6 min
+Top sign-off                           38 min      SIGNOFF FAIL
+Project checks                         24 min      FLAT and AXI FAIL, the rest
+                                                   passed
+Top views, hand-off folder             16 min      both levels' views
+Whole run                              4 h 4 min   make stopped with errors
+=====================================  ==========  ===========================
+
+Tile
+----
+
+The tile came out as in the second release run. Its sign-off with the
+release bars passed with 27 checks: setup +18.7 ps at SS, hold +1.1 ps at
+FF, 33,220 cells after synthesis, 7.31 mW on the virus workload and a
+static drop of 0.187% on VDD and 0.168% on VSS.
+
+.. code-block:: text
+
+   SIGNOFF PASS vsw_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+Top
+---
+
+The top was built by the flow of the eighth top run (commit 6d209d1 and the
+tree scripts' cleanup of a51a6fb), at 11 threads where the eighth run's
+stages had run at 8. The clock tree and routing differ with the thread
+count, and the release reads worse than the eighth run on setup and slew.
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 456 s
+         fail setup/func/SS: -0.044343 ns (at least 0), u_merge.bank_requests[26]$_SDFF_PN0_/QN to u_merge.tile_grant[15]$_SDFF_PN0_/D; 8 of 9755 endpoints miss, by 0.1392 ns in all
+   FAIL  clocks       11 of 16 items passed, 676 s
+         fail port_skew/func/SS/clk: 0.058953 ns (at most 0.04545), u_wcb.line_mask[37]$_SDFF_PP0_/CLK at 0.5991, mean 0.5402; 3 of 408 port registers over
+         fail slew/func/TT: 109.3 ps (at most 60), u_bcast.g_copy[2].data_q[58]$_DFF_P_/CLK; 19 of 3653 pins over
+   PASS  drc          3 of 3 items passed, 2257 s
+   FAIL  record       13 of 17 items passed, 0 s
+   SIGNOFF FAIL vsw_top (not signed off): 26 passed; failed: slack, clocks, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Under the release bars the two pending items fail rather than stay open.
+The record check failed because ``runs/signoff.csv`` still held the second
+release run's figures (setup -10.3 ps, 111.76 mW, 596,670 um of wire); the
+release's figures were then written to it in the same clone by ``signoff run
+signoff/vsw_top.toml --only placement,routing,power,slack --record``. The figures are compared with the eighth top run.
+
+=============================================  ===============  ===============
+Figure                                         Eighth top run   Release 1.0
+=============================================  ===============  ===============
+Sign-off setup at SS                           -15.5 ps,        -44.3 ps,
+                                               2 endpoints      8 endpoints
+Sign-off hold                                  +3.6 ps at FF    +4.7 ps at FF
+Pins over the 320 ps slew limit at SS          0                0
+Register clock pins over 60 ps at TT           26, worst 110.2  19, worst 109.3
+Port registers beyond 45.5 ps of their mean    2, 63.2 ps       3, 59.0 ps
+Static drop at the bumps, VDD and VSS          1.371%, 1.454%   1.371%, 1.454%
+Power at virus activity                        109.42 mW        109.42 mW
+Flat timing, setup at SS                       -15.5 ps         -44.3 ps
+Flat timing, hold at FF                        +3.6 ps          +4.7 ps
+=============================================  ===============  ===============
+
+The worst setup path is again the allocation's wire into the grant
+registers beside the tiles' pins, here into ``u_tile3``'s. The slew misses
+are the long leaf wires to distant registers, and the port-register miss is
+``u_wcb.line_mask[37]``, the last register of scan chain 10. These are the
+three items that the tree edits of the repair stage address after the
+release (top closure runs, tree edits on the routed top). The routed top is
+shown in ``runs/img/vsw_top_release_1_0.png``.
+
+Checks
+------
+
+The project's checks ran on the final databases of both levels, each with
+its bad input in the same run.
+
+=====================================  =====================================
+Check                                  Result
+=====================================  =====================================
+Word latency                           PASS, 12 cycles, limit 16
+Control outputs after reset            PASS, 10 outputs known
+SLVT share                             PASS, tile 9.74%, top 5.03%, all 9.35%
+Floorplan, pins, scan stitching        PASS at both levels
+Scan flush, tile                       PASS, 4 chains, 6,900 flops
+Scan flush, top                        PASS, 17 chains, 58,853 flops
+Flat timing                            FAIL, func slow -44.3 ps, 8
+                                       endpoints; the other three sessions
+                                       pass
+Virus toggle rate                      PASS, 1.913 times the workload's
+Write master at a 128-cycle round      FAIL, 0.9846 beats per cycle, the
+trip                                   listed miss
+Drop maps                              drawn, tile 0.187% and 0.168%, top
+                                       1.371% and 1.454%
+=====================================  =====================================
+
+Flat timing reads the same worst setup as sign-off through the tile's views.
+Across the tile boundaries setup is at least +7.1 ps and hold at least
++3.2 ps. The hot-spot script (IR hot spots record) found no hot spot at
+either level on this run's sign-off. The sum of both levels' drops at 1.25
+times the virus power is 1.95% on VDD and 2.03% on VSS (scaled).
+
+Hand-off
+--------
+
+``make handoff`` wrote ``build/handoff`` from the databases that sign-off
+judged: GDS, netlist, SPEF, LEF, Liberty for each corner and SDC for each
+mode of both levels, the drop maps and voltage files of both sign-off runs,
+and the virus and workload vectors with SAIF from the final netlists. Its
+manifest lists its 34 files with size, SHA-256 and run, and both
+verdicts. The manifest names the commit as ``30fe307...-dirty``: the drop
+maps target writes the top's pictures into ``runs/img`` of the clone before
+the hand-off reads the commit, so the clone's tree differed from the commit
+in those two pictures. They are the pictures now committed in
+``runs/img``.
+
+Not run or not judged
+---------------------
+
+- Sign-off found no locked limits beside the clone's folder, so its lock
+  check was not applicable in this run, as in the earlier release runs.
+- The floorplan and toggle checks' own bad-input targets are not part of
+  ``make signoff`` and were not tried here.
 
 Second release run
 ==================

@@ -312,6 +312,36 @@ means that the stage did not reach that figure.
      - \-
      - 632.45 x 200.07 um
      - `Top closure runs <top_closure.rst>`_, eighth top run
+   * - Top, tree edits in the repair stage, first trial (eighth run's routed base)
+     - GDS and sign-off (part)
+     - 5347ed3
+     - -13.6 (6)
+     - -22.8 (6)
+     - -4.5 (6)
+     - 0
+     - 0
+     - 632.45 x 200.07 um
+     - `Top closure runs <top_closure.rst>`_, tree edits on the routed top
+   * - Top, tree edits, second trial: repair margins 10 and 15 ps, grant aim 35 ps (not kept)
+     - GDS and sign-off (part)
+     - 5347ed3 (16)
+     - -7.5 (6)
+     - -11.1 (6)
+     - -10.4 (6)
+     - 0
+     - 0
+     - 632.45 x 200.07 um
+     - `Top closure runs <top_closure.rst>`_, tree edits on the routed top
+   * - Release 1.0 (third release run)
+     - GDS and full sign-off
+     - 30fe307
+     - -44.3 (6)
+     - -139.2 (6)
+     - +4.7 (6)
+     - 0
+     - 0
+     - 632.45 x 200.07 um
+     - `Release runs <release.rst>`_, third release run
 
 The function runs that decided something are recorded in
 `Mutation runs <mutants.rst>`_, `Virus toggle run <virus_toggle.rst>`_ and
@@ -343,3 +373,5 @@ The function runs that decided something are recorded in
 (15) Sign-off's slack check on round 1's database, which still held 354
      router markers. The stage ran in a version that differs from that
      commit in two points named in the record.
+(16) That commit's flow with the repair margins and the grant aim given on
+     make's command line.

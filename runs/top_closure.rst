@@ -294,3 +294,35 @@ repeaters. The repeater added 51.5 ps while the buffer's own delay fell from
 107.9 to 61.7 ps, so the register stayed late (610.7 ps against a mean of
 542.3 ps at SS). The repeaters do not move a port register that is late
 because its whole branch is late.
+
+Second trial
+------------
+
+The second trial raised the repair stage's margins to 10 ps for setup and
+15 ps for hold and aimed the grant registers at 35 ps of setup slack, to
+cover the drift that the first trial measured. Sign-off ran as for the
+first trial (``-D top_variant=eco3``).
+
+=============================================  ===============  ===============
+Figure                                         First trial      Second trial
+=============================================  ===============  ===============
+Grant-register shifts                          3                19
+Hold endpoints found by the repair             117              682
+Hold buffers inserted                          69               236
+Cells new, resized or moved                    292              930
+Sign-off setup at SS                           -13.6 ps,        -7.5 ps,
+                                               4 endpoints      2 endpoints
+Sign-off hold at FF                            -4.5 ps,         -10.4 ps,
+                                               4 endpoints      19 endpoints
+Register clock pins over 60 ps at TT           0                0
+Port registers beyond 45.5 ps of their mean    3, 68.4 ps (SS)  3, 70.1 ps (SS)
+=============================================  ===============  ===============
+
+Every grant register now meets setup. The two setup misses left are the
+enable of broadcast copy 2's clock gate, which ``u_link_in.port_valid``
+drives across the spine. Hold, however, drifted further: the repair put
+236 hold buffers on 682 endpoints, and after every net was routed again
+the write master's scan links and ``ptr_line_bin`` registers read up to
+-10.4 ps. The second trial's settings were not kept, and the flow keeps
+the first trial's. The next trial is the 35 ps grant aim with the first
+trial's repair margins.

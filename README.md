@@ -10,38 +10,38 @@ stream pointers are reached over AXI4-Lite at half the core clock. It is
 built in ASAP7 for 1.1 GHz as a top level with eight hardened copies of one
 12-bin tile, four 128 x 64 1R1W buffer SRAMs and one 128 x 64 pointer SRAM.
 
-![Routed top, eighth top run](runs/img/vsw_top_routed.png)
+![Routed top, release 1.0](runs/img/vsw_top_release_1_0.png)
 
-**Status: not signed off.** `make -k signoff` has run twice from a clean
-clone. In the second release run (`runs/release.rst`, built on commit 388a9c3
-and finished on a82ff1b) the tile's full `signoff run` ended in SIGNOFF PASS
-and the top's in SIGNOFF FAIL with 24 checks passed, among them the design
-rule check on the windows that it draws, LVS, routing, equivalence and
-crossings.
+**Release 1.0 is commit 30fe307. It is not signed off.** Release 1.0 is one
+`make -k signoff SIGNOFF_FLAGS=--release` from a clean clone of that commit
+(third release run, `runs/release.rst`). The tile's `signoff run --release`
+ended in SIGNOFF PASS with 27 checks. The top's ended in SIGNOFF FAIL with 26
+checks passed, among them the design rule check, LVS, routing, equivalence,
+crossings, electrical and IR drop. It failed on the items below, which
+`signoff/pending` lists and which fail rather than stay open under the
+release bars, and on the record check, whose figures were then recorded:
 
-The eighth top run (`runs/top_closure.rst`, commit 6d209d1) then moved `clk`
-to the north edge beside `cfg_clk`, paired the broadcast copies by column so
-that each drives the two tiles facing it across the spine, and placed each
-tile's grant registers beside its grant pins. It was routed and repaired on
-the same tile, and sign-off's timing, clock, electrical, power and drop
-checks and the project's flat timing check were run on it; a full sign-off
-run and a clean-clone `make -k signoff` were not. Hold now passes at every
-corner, no pin misses the 320 ps slew limit, flat timing reads the same
-worst setup as sign-off through the tile's views (-96.8 ps before), and the
-static drop fell to 1.371% on VDD and 1.454% on VSS with no hot spot left.
-The open items are listed in `signoff/pending`:
-
-- setup misses by 15.5 ps on 2 endpoints, the allocation's wire of about
+- setup misses by 44.3 ps on 8 endpoints, the allocation's wire of about
   250 um into the grant registers at the tiles' pins, in sign-off and in
   flat timing;
-- 26 register clock pins see up to 110.2 ps of slew at TT against 60 ps, and
-  2 port registers lie 63.2 ps from their mean against 45.5 ps; the tree
-  scripts leave registers with no leaf within 25 um on distant leaves;
+- 19 register clock pins see up to 109.3 ps of slew at TT against 60 ps,
+  and 3 port registers lie up to 59.0 ps from their mean against 45.5 ps;
 - the write master keeps full rate for a B round trip of up to 126 cycles,
   not the 128 of the architecture plan, because with registered AW and B
   ports full rate at 128 cycles cannot hold within the 64-burst limit. Its
   own testbench measures 0.9846 beats per cycle at 128 cycles in
   `make check-axi-round-trip`, which fails (`runs/axi_round_trip.rst`).
+
+Hold passes at every corner (+4.7 ps at FF), no pin misses the 320 ps slew
+limit, and the static drop is 1.371% on VDD and 1.454% on VSS with no hot
+spot. After the release, the repair stage gained edits of the clock tree on
+the routed wires (commit 5347ed3 and later, top closure runs, tree edits on
+the routed top). In two trials on the eighth top run's routed base they met the clock-pin
+slew limit (at most 49.6 ps at TT), and with the grant registers aimed at
+35 ps of setup slack every grant register met setup (-7.5 ps left on a
+broadcast clock gate's enable). Hold, however, read -4.5 and -10.4 ps at FF
+once every net was routed again, and the port-register skew stayed at 68
+to 70 ps. These edits are not part of release 1.0.
 
 The functional mode declares the scan inputs' setup paths false: with
 `scan_en` low they reach only deselected scan inputs of the chains' first
@@ -68,21 +68,21 @@ the run that gave it and the commit it was run on.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, setup at SS (placed, before the tree) | 909 ps, WNS >= -45 ps at placement | tile +9.9 ps, top +5.7 ps | tile placement run, 259176f; top placement run, 20c4bfb |
-| Setup and hold at SS and FF, extracted, 5% OCV | slack >= 0 in every mode | tile setup +18.7 ps (SS), hold +1.1 ps (FF); top setup -15.5 ps (SS), hold +3.6 ps (FF); flat across the hierarchy -15.5 ps and +3.6 ps | tile: second release run, a82ff1b; top and flat: eighth top run, 6d209d1 |
-| Throughput, sustained workload | >= 1.0 primitives per cycle | 1.0000 | bench `test=workload`, 1554568 (CI) |
-| Coded density, sustained workload | 0.75 to 0.999 bits per bin per primitive | 0.9489 | bench `test=workload`, 1554568 (CI) |
-| Word latency without contention | <= 16 cycles | 12 cycles, one word in each tile | `make check-latency`, 54cdd9b |
+| Setup and hold at SS and FF, extracted, 5% OCV | slack >= 0 in every mode | tile setup +18.7 ps (SS), hold +1.1 ps (FF); top setup -44.3 ps (SS, 8 endpoints), hold +4.7 ps (FF); flat across the hierarchy -44.3 ps and +4.7 ps (eighth top run: top -15.5 ps and +3.6 ps) | release 1.0, 30fe307 |
+| Throughput, sustained workload | >= 1.0 primitives per cycle | 1.0000 | bench `test=workload` in sign-off, release 1.0, 30fe307 |
+| Coded density, sustained workload | 0.75 to 0.999 bits per bin per primitive | 0.9489 | bench `test=workload` in sign-off, release 1.0, 30fe307 |
+| Word latency without contention | <= 16 cycles | 12 cycles, one word in each tile | `make check-latency`, release 1.0, 30fe307 |
 | Tile cells | <= 52,000 (planned 26,000) | 33,220 after synthesis | tile sizing run, 259176f |
 | Top cells (own logic) | <= 28,000 (planned 14,000) | 16,707 after synthesis, 13 macros included | top placement run, 20c4bfb |
-| SLVT share | <= 32% of cells | tile 9.74%, top 4.77%, all levels 9.33% (routed; 2.74% and 9.21% in the second release run) | `check_slvt.py` on the eighth top run, 6d209d1 |
+| SLVT share | <= 32% of cells | tile 9.74%, top 5.03%, all levels 9.35% (routed) | `make checks`, release 1.0, 30fe307 |
 | Tile outline | 2:1 at 58% starting utilization | 139.32 x 69.66 um with scan, 58% at the floorplan | tile routing run (second run), a2d2626 |
-| Tile routing | M1 to M6, no violation | M2 to M6, 0 router and DRC-deck violations | tile routing run (second run), a2d2626; second release run, a82ff1b |
-| Scan flush | every chain shifts | tile 4 x 1,725 flops; top 17 chains, 58,853 flops | `make check-scan-tile` and `check-scan-top` in the second release run, a82ff1b; `check_scan.py` on the eighth top run, 6d209d1 |
-| Top channels, keep-out, pin sides | <= 10 um, 40 x 40 um, link west, AXI4 east, AXI4-Lite north | met, also on the routed top (1,357 items); `clk` on the north edge since 6d209d1 | `make check-floorplan`, 6106b1a and in CI on 6d209d1; `make check-floorplan-final` in the second release run, a82ff1b |
-| Static IR drop at virus power | tile <= 0.4%, top <= 2.0%; both levels together <= 3% at 1.25 times virus power | tile 0.187% VDD, 0.168% VSS; top 1.371% VDD, 1.454% VSS at the bumps (maps in `runs/img/`); together at 1.25 times 1.95% VDD, 2.03% VSS (scaled); no hot spot at either level, against ten at the top in the second release run (`runs/ir_hotspots.rst`) | tile: second release run, a82ff1b; top: eighth top run, 6d209d1 |
-| Virus toggle rate | >= 1.5 x workload per flop | 1.913 | `make check-toggle`, 51ecb0c; again in the second release run, a82ff1b |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95%; tile 96.7% and 100% with its own bench for the request order (93.3% on the top's bench alone, the release figure) | `signoff --only mutants`, top 1554568; tile with its own bench (mutation runs, request order of the tile) |
-| Control outputs after reset, four-state | no X or Z | none | `make check-reset`, 54cdd9b |
+| Tile routing | M1 to M6, no violation | M2 to M6, 0 router and DRC-deck violations | tile routing run (second run), a2d2626; release 1.0, 30fe307 |
+| Scan flush | every chain shifts | tile 4 x 1,725 flops; top 17 chains, 58,853 flops | `make check-scan-tile` and `check-scan-top`, release 1.0, 30fe307 |
+| Top channels, keep-out, pin sides | <= 10 um, 40 x 40 um, link west, AXI4 east, AXI4-Lite north | met, also on the routed top; `clk` on the north edge since 6d209d1 | `make check-floorplan`, in CI; `make check-floorplan-final`, release 1.0, 30fe307 |
+| Static IR drop at virus power | tile <= 0.4%, top <= 2.0%; both levels together <= 3% at 1.25 times virus power | tile 0.187% VDD, 0.168% VSS; top 1.371% VDD, 1.454% VSS at the bumps (maps in `runs/img/`); together at 1.25 times 1.95% VDD, 2.03% VSS (scaled); no hot spot at either level, against ten at the top in the second release run (`runs/ir_hotspots.rst`) | release 1.0, 30fe307 |
+| Virus toggle rate | >= 1.5 x workload per flop | 1.913 | `make check-toggle`, release 1.0, 30fe307 |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95%; tile 93.3% and 100% | sign-off, release 1.0, 30fe307 |
+| Control outputs after reset, four-state | no X or Z | none | `make check-reset`, release 1.0, 30fe307 |
 
 ## Tools
 
@@ -119,7 +119,7 @@ both levels, the floorplan and scan-chain check and the SLVT check.
 | `make check-toggle` | Virus against workload toggle rate per flop |
 | `make check-axi-round-trip` | The write master's unit bench at a B round trip of 128 cycles (`AXI_TRIP`), which must keep full rate; it fails, a listed miss |
 | `make handoff` | `build/handoff/` from the databases that sign-off judged (tile flow variant `base`, top `eco`), with each level's verdict: GDS, netlist and SPEF of both levels, LEF and Liberty by corner, SDC by mode, the virus and workload vectors with SAIF from the final netlists, and the sign-off drop maps, listed in `MANIFEST.txt` with size, SHA-256, run and commit; any missing input fails it |
-| `make -k signoff` | Every level from a clean checkout to GDS, `signoff run` on each, the project's checks and the hand-off views in `build/handoff/` |
+| `make -k signoff` | Every level from a clean checkout to GDS, `signoff run` on each, the project's checks and the hand-off views in `build/handoff/`; `SIGNOFF_FLAGS=--release` applies the release bars, under which a pending item fails |
 
 `build/` holds every result; make rebuilds it from the committed files.
 Threads are set by `NUM_CORES` (default 8) for the flow and by
