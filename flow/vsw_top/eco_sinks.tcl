@@ -103,6 +103,45 @@ proc full_timing_update {} {
   sta::find_timing_cmd 1
 }
 
+# Mean location of the cells of pins, in dbu
+proc pins_centre { iterms } {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# New buffer at a point, fed from a net, that takes over some of its pins
+proc buffer_pins { feed master name x y iterms } {
+  set buffer [place_buffer $master $name $x $y]
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $output setSigType CLOCK
+  [input_pin $buffer] connect $feed
+  [output_pin $buffer] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $buffer
+}
+
+# Delay buffer at a point between a pin and the net that fed it
+proc delay_pin { iterm master name x y } {
+  set feed  [$iterm getNet]
+  set delay [place_buffer $master $name $x $y]
+  set link  [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $link setSigType CLOCK
+  $iterm disconnect
+  [input_pin $delay] connect $feed
+  [output_pin $delay] connect $link
+  $iterm connect $link
+  destroy_wire $feed
+}
+
 # ----------------------------------------------------------------------------
 # Slow buffer inputs
 # ----------------------------------------------------------------------------
@@ -129,26 +168,12 @@ foreach root_name {clk cfg_clk} {
       continue
     }
     lassign [$driver getLocation] driver_x driver_y
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $slow {
-      lassign [[$iterm getInst] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set x [expr {($driver_x + $sum_x / [llength $slow]) / 2.0}]
-    set y [expr {($driver_y + $sum_y / [llength $slow]) / 2.0}]
+    lassign [pins_centre $slow] centre_x centre_y
+    set x [expr {($driver_x + $centre_x) / 2.0}]
+    set y [expr {($driver_y + $centre_y) / 2.0}]
     set before [lmap iterm $slow {clock_arrival [pin_name [output_pin [$iterm getInst]]]}]
     set name   [$driver getName]_repeater
-    set repeater [place_buffer $repeater_cell $name $x $y]
-    set output [odb::dbNet_create $sinks_block ${name}_net]
-    $output setSigType CLOCK
-    [input_pin $repeater] connect $net
-    [output_pin $repeater] connect $output
-    foreach iterm $slow {
-      $iterm disconnect
-      $iterm connect $output
-    }
+    buffer_pins $net $repeater_cell $name $x $y $slow
     destroy_wire $net
     incr repeaters
     full_timing_update
@@ -208,25 +233,8 @@ foreach root_name {clk cfg_clk} {
     set feed [[input_pin $driver] getNet]
     foreach cluster [sink_clusters $far $sinks_reach] {
       set target [mean_arrival $cluster]
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach iterm $cluster {
-        lassign [[$iterm getInst] getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      set x     [expr {$sum_x / [llength $cluster]}]
-      set y     [expr {$sum_y / [llength $cluster]}]
-      set name  [$driver getName]_far_[llength $copies]
-      set copy  [place_buffer $sinks_cell $name $x $y]
-      set output [odb::dbNet_create $sinks_block ${name}_net]
-      $output setSigType CLOCK
-      [input_pin $copy] connect $feed
-      [output_pin $copy] connect $output
-      foreach iterm $cluster {
-        $iterm disconnect
-        $iterm connect $output
-      }
+      set copy   [buffer_pins $feed $sinks_cell [$driver getName]_far_[llength $copies] \
+                    {*}[pins_centre $cluster] $cluster]
       destroy_wire $net
       destroy_wire $feed
       lappend copies [list $copy $cluster $target $slew [$net getName]]
@@ -240,14 +248,7 @@ foreach entry $copies {
   set input  [input_pin $copy]
   set count  0
   while {$count < $skew_max && [mean_arrival $cluster] < $target - $sinks_step / 2.0} {
-    set feed  [$input getNet]
-    set delay [place_buffer $skew_cell [$copy getName]_delay_$count {*}[$copy getLocation]]
-    set link  [odb::dbNet_create $sinks_block [$copy getName]_delay_${count}_net]
-    $link setSigType CLOCK
-    $input disconnect
-    [input_pin $delay] connect $feed
-    [output_pin $delay] connect $link
-    $input connect $link
+    delay_pin $input $skew_cell [$copy getName]_delay_$count {*}[$copy getLocation]
     incr count
   }
   incr split_moved [llength $cluster]
@@ -308,25 +309,15 @@ foreach pass {0 1} {
     }
     set shift [expr {min($skew_target - $in_slack, ($out_slack - $in_slack) / 2.0, $hold_slack - $skew_hold)}]
     set clock_iterm [$inst findITerm [lindex [split $clock_pin /] end]]
-    set net [$clock_iterm getNet]
     lassign [$inst getLocation] x y
     set before [clock_arrival $clock_pin]
     set count  0
-    set upper  $net
     while {$count < $skew_max} {
       set arrival [clock_arrival $clock_pin]
       if {$arrival - $before >= $shift - 5.0} {
         break
       }
-      set delay [place_buffer $skew_cell ${name}_skew_${pass}_$count $x $y]
-      set link  [odb::dbNet_create $sinks_block ${name}_skew_${pass}_${count}_net]
-      $link setSigType CLOCK
-      $clock_iterm disconnect
-      [input_pin $delay] connect $upper
-      [output_pin $delay] connect $link
-      $clock_iterm connect $link
-      destroy_wire $upper
-      set upper $link
+      delay_pin $clock_iterm $skew_cell ${name}_skew_${pass}_$count $x $y
       incr count
       if {[clock_arrival $clock_pin] - $before > $shift + 5.0} {
         break
