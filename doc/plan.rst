@@ -934,7 +934,8 @@ the top closure runs.
 
 The first round of the repair on the routed top (section 13.6) edits the
 tree again on the extracted wires of the base variant, before it repairs
-(``eco_sinks.tcl``), in the order 10, 7, 8, 9:
+(``eco_sinks.tcl``, with item 10 in ``eco_ports.tcl``), in the order 10,
+7, 8, 9:
 
 7. A clock buffer whose input sees more than 100 ps at the slow corner is
    fed through a repeater halfway along its wire. Repairs on the long
@@ -957,7 +958,10 @@ tree again on the extracted wires of the base variant, before it repairs
     the net up to six levels higher in the tree whose estimated arrival
     comes nearest the mean. A branch that is late as a whole, such as the
     one behind ``u_wcb.line_mask[37]``, is not mended by the edits below
-    it.
+    it. The second round runs this step again, alone, on the first round's
+    extracted wires, with a tolerance of 30 ps: sign-off reads the port
+    registers' spread wider than the flow does (52.4 ps where the flow read
+    40.7 ps for ``u_wcb.line_mask[81]`` on the second-round trial).
 
 13.6 Margins by stage
 ---------------------
@@ -985,10 +989,11 @@ Threshold swaps        none: no wire changes        setup 3 ps, hold guard
 =====================  ===========================  ==========================
 
 The first round's tree edits move clock nets whose estimates drift once
-routed, so hold drifted by 12 to 25 ps there in the tree-edit trials. The second round edits no clock
-net and keeps the unchanged clock nets' wires, so its drift is that of the
-data nets only; the threshold swaps change no wire and read what sign-off
-reads.
+routed, so hold drifted by 12 to 25 ps there in the tree-edit trials. The
+second round edits no clock net but those of the late port registers (item
+10) and keeps the unchanged clock nets' wires, so its drift is that of the
+data nets and those few clock nets; the threshold swaps change no wire and
+read what sign-off reads.
 
 The hold margin stays at 10 ps. At 20 ps the tree stage's hold repair found
 3,197 endpoints and stopped at the resizer's buffer limit (RSZ-0060). The rest

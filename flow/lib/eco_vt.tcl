@@ -25,18 +25,11 @@ set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 
-set block       [ord::get_db_block]
 set margin      $::env(ECO_VT_SETUP_MARGIN)
 set hold_guard  $::env(ECO_VT_HOLD_GUARD)
 set passes      $::env(ECO_VT_PASSES)
 
-# The timer's incremental update after cell swaps left worst_slack stale
-# (-770.8 ps where no path report showed a miss), so slacks are read after
-# a full update
-proc full_timing_update {} {
-  sta::delays_invalid
-  sta::find_timing_cmd 1
-}
+source [file join [file dirname [info script]] timing_update.tcl]
 
 proc report_corners { label } {
   full_timing_update
@@ -118,9 +111,10 @@ proc swap_pass { kind margin guard from to } {
       incr swaps
     }
   }
+  # The paths come ordered by group, so the worst is the least of them
+  set worst [expr {[llength $paths] ? [tcl::mathfunc::min {*}[lmap entry $paths {lindex $entry 0}]] : "-"}]
   puts [format "%s pass: %d endpoints under %.1f ps (worst %s ps), %d cells %s to %s, %d kept for the other check" \
-          [expr {$kind eq "max" ? "Setup" : "Hold"}] [llength $paths] $margin \
-          [expr {[llength $paths] ? [lindex [lindex $paths 0] 0] : "-"}] $swaps $from $to $kept]
+          [expr {$kind eq "max" ? "Setup" : "Hold"}] [llength $paths] $margin $worst $swaps $from $to $kept]
   full_timing_update
   return $swaps
 }

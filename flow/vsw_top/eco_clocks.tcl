@@ -14,6 +14,7 @@
 # tile and taken out for a late one. The nets touched lose their wires and
 # are routed again with the repair's nets.
 source [file join $::env(DESIGN_DIR) clock_tree.tcl]
+source [file join $::env(DESIGN_DIR) tree_edits.tcl]
 
 set eco_block      [ord::get_db_block]
 set eco_core_root  [[$eco_block findBTerm clk] getNet]
@@ -57,13 +58,6 @@ proc delay_buffer_step { buffers } {
     return 35.0
   }
   return [lindex [spread $steps] 0]
-}
-
-proc destroy_wire { net } {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
 }
 
 set eco_walk   [clock_tree_walk $eco_core_root]

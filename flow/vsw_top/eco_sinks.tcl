@@ -95,40 +95,8 @@ proc sink_clusters { sinks reach } {
   return $clusters
 }
 
-# After clock nets change, the timer's incremental update leaves required
-# times stale (a dummy load of the tree read over 1 ns of negative setup
-# slack that no path report showed), so slacks are read after a full
-# update.
-proc full_timing_update {} {
-  sta::delays_invalid
-  sta::find_timing_cmd 1
-}
-
-# Mean location of the cells of pins, in dbu
-proc pins_centre { iterms } {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-}
-
-# New buffer at a point, fed from a net, that takes over some of its pins
-proc buffer_pins { feed master name x y iterms } {
-  set buffer [place_buffer $master $name $x $y]
-  set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
-  $output setSigType CLOCK
-  [input_pin $buffer] connect $feed
-  [output_pin $buffer] connect $output
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  return $buffer
-}
+# Slacks are read after a full timing update (full_timing_update)
+source [file join $::env(DESIGN_DIR) .. lib timing_update.tcl]
 
 # Delay buffer at a point between a pin and the net that fed it
 proc delay_pin { iterm master name x y } {
@@ -143,113 +111,11 @@ proc delay_pin { iterm master name x y } {
   destroy_wire $feed
 }
 
-# Mean slow-corner clock arrival over pins
-proc mean_arrival { iterms } {
-  return [lindex [spread [lmap iterm $iterms {clock_arrival [pin_name $iterm]}]] 0]
-}
-
 # ----------------------------------------------------------------------------
 # Late port registers
 # ----------------------------------------------------------------------------
 
-# The port delays count from the port registers' mean arrival, and sign-off
-# holds each of them within 5% of the period of it. A port register whose
-# whole branch is late stays late through the edits below:
-# u_wcb.line_mask[37], the last register of scan chain 10, hangs on
-# clkbuf_port_core_5 at the end of a 160 um branch from
-# clkbuf_2_2_0_clk_regs through two repair buffers, and read 68.4 ps after
-# the mean in the first tree-edit trial. Port registers later than the mean
-# by more than TOP_ECO_PORT_TOLERANCE (ps, slow corner) are taken off their
-# net, a group for each net. They are chosen before any other edit, on the
-# extracted wires: after the repeaters below, the estimates put no port
-# register more than 22.8 ps after the mean, where sign-off read 68.4 ps.
-# Each group gets a buffer at its centre, fed through a repeater halfway
-# from a net higher up the tree. Each level up to six above the group's net
-# is tried on the estimated wires, and the one whose arrival at the group
-# comes nearest the mean is kept.
-
-# Nets above a net in the tree, through buffers only, nearest first
-proc nets_above { net count } {
-  set above {}
-  while {[llength $above] < $count} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set net [[input_pin [$driver getInst]] getNet]
-    lappend above $net
-  }
-  return $above
-}
-
-set port_tolerance $::env(TOP_ECO_PORT_TOLERANCE)
-set port_groups    0
-foreach root_name {clk cfg_clk} {
-  set walk    [clock_tree_walk [[$sinks_block findBTerm $root_name] getNet]]
-  set in_tree [dict create]
-  dict for {group names} [dict get $walk registers] {
-    foreach name $names {
-      dict set in_tree $name 1
-    }
-  }
-  set port_pins [lmap name [port_path_register_pins] {
-    expr {[dict exists $in_tree $name] ? $name : [continue]}
-  }]
-  if {![llength $port_pins]} {
-    continue
-  }
-  set port_mean [lindex [spread [lmap name $port_pins {clock_arrival $name}]] 0]
-  set late [dict create]
-  foreach name $port_pins {
-    if {[clock_arrival $name] - $port_mean > $port_tolerance} {
-      set iterm [$sinks_block findITerm $name]
-      dict lappend late [[$iterm getNet] getName] $iterm
-    }
-  }
-  dict for {net_name group} $late {
-    set net    [$sinks_block findNet $net_name]
-    set before [mean_arrival $group]
-    set feeds  [nets_above $net 6]
-    if {![llength $feeds]} {
-      puts [format "Late port registers: %d on %s at %.1f ps, no buffer above the net" \
-              [llength $group] $net_name $before]
-      continue
-    }
-    lassign [pins_centre $group] centre_x centre_y
-    set name     port_${root_name}_$port_groups
-    set buffer   [buffer_pins $net $sinks_cell clkbuf_$name $centre_x $centre_y $group]
-    set repeater [buffer_pins [lindex $feeds 0] $repeater_cell clkbuf_${name}_repeater \
-                    $centre_x $centre_y [list [input_pin $buffer]]]
-    set best  {}
-    set level 0
-    foreach feed $feeds {
-      incr level
-      lassign [[[$feed getFirstOutput] getInst] getLocation] feed_x feed_y
-      $repeater setLocation [expr {round(($feed_x + $centre_x) / 2.0)}] [expr {round(($feed_y + $centre_y) / 2.0)}]
-      [input_pin $repeater] disconnect
-      [input_pin $repeater] connect $feed
-      full_timing_update
-      set arrival [mean_arrival $group]
-      if {$best eq {} || abs($arrival - $port_mean) < abs([lindex $best 2] - $port_mean)} {
-        set best [list $feed $level $arrival [$repeater getLocation]]
-      }
-      if {$arrival < $port_mean} {
-        break
-      }
-    }
-    lassign $best feed level arrival location
-    $repeater setLocation {*}$location
-    [input_pin $repeater] disconnect
-    [input_pin $repeater] connect $feed
-    destroy_wire $feed
-    destroy_wire $net
-    full_timing_update
-    incr port_groups
-    puts [format "Late port registers: %d on %s, %.1f ps against a port mean of %.1f ps, fed %d levels above through %s: %.1f ps" \
-            [llength $group] $net_name $before $port_mean $level [$repeater getName] [mean_arrival $group]]
-  }
-}
-puts "Late port registers: $port_groups groups moved"
+source [file join $::env(DESIGN_DIR) eco_ports.tcl]
 
 # ----------------------------------------------------------------------------
 # Slow buffer inputs

@@ -110,7 +110,7 @@ both levels, the floorplan and scan-chain check and the SLVT check.
 | `make tile-synth`, `tile-floorplan`, `tile-place`, `tile-cts`, `tile-route`, `tile-final` | Tile flow stages, to GDS |
 | `make tile-views` | Tile LEF and Liberty views for the top, one corner per session (`TILE_VIEWS_FROM=placed` or `cts` for the tile after placement or after its clock tree) |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-finish` | Top flow stages with the tile as a macro, to the stock flow's GDS (flow variant `base`) |
-| `make top-final` | The final top: two rounds of slew, setup and hold repair on the routed, extracted top (flow variants `eco_round1`, with the clock tree edits, and `eco_round2`), then threshold swaps that change no wire (variant `eco`), with its final report and GDS, which sign-off, the views and the hand-off read |
+| `make top-final` | The final top: two rounds of slew, setup and hold repair on the routed, extracted top (flow variants `eco_round1`, with the clock tree edits, and `eco_round2`, with the late port registers' step again), then threshold swaps that change no wire (variant `eco`), with its final report and GDS, which sign-off, the views and the hand-off read |
 | `make top-bumps` | Bump feed points for the top's drop analysis (`signoff/vsw_top_bumps.toml`) |
 | `make early` | `signoff run --early` on the placed tile and the synthesized top |
 | `make check-floorplan` | Floorplan, pin-side, layer, supply, macro and scan-chain targets of both levels |
