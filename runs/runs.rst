@@ -392,6 +392,26 @@ means that the stage did not reach that figure.
      - 0
      - 632.45 x 200.07 um
      - `Top closure runs <top_closure.rst>`_, threshold swaps
+   * - Top, repair chain end to end: two rounds and threshold swaps
+     - GDS and full sign-off
+     - c3a3c1f (18)
+     - +4.6 (6)
+     - 0.0 (6)
+     - +5.0 (6)
+     - 0
+     - 0
+     - 632.45 x 200.07 um
+     - `Top closure runs <top_closure.rst>`_, the repair chain end to end
+   * - Top, second round with the repeater beside the feed (not kept)
+     - Final report and sign-off (part)
+     - c3a3c1f (17)
+     - -1.8 (6)
+     - -1.8 (6)
+     - +5.3 (6)
+     - 0
+     - 0
+     - 632.45 x 200.07 um
+     - `Top closure runs <top_closure.rst>`_, why one port register stays late
 
 The function runs that decided something are recorded in
 `Mutation runs <mutants.rst>`_, `Virus toggle run <virus_toggle.rst>`_ and
@@ -427,3 +447,6 @@ The function runs that decided something are recorded in
      make's command line.
 (17) That commit's flow with the scripts of the record, not committed as
      run; the record names the differences.
+(18) Round 1 ran with the scripts of edf29a9, which that commit moves
+     between files without a change; all three stages on 8 threads from the
+     eighth top run's routed base.

@@ -489,3 +489,117 @@ broadcast copy 2's clock gate, whose logic cells were already SLVT. Its
 sign-off was not run. The flow now ends with this stage (variant ``eco``)
 after the two rounds; a full ``make top-final`` with the three stages has
 not run.
+
+The repair chain end to end
+===========================
+
+The three repair stages of ``flow/vsw_top/top.mk`` ran one after the other
+on the eighth top run's routed base variant and its tile, on 8 threads, by
+the stage commands of those rules (variants ``eco_round1``, ``eco_round2``
+and ``eco``): round 1 with the scripts of commit edf29a9, which commit
+c3a3c1f moves between files without a change, and round 2 and the
+threshold swaps with those of c3a3c1f, whose second round takes late port
+registers higher up the tree again (30 ps tolerance). Each stage was timed
+by the flow's final report; the last variant then had its GDS, ``signoff
+run signoff/vsw_top.toml`` with every check (``-D top_variant=eco``), ``make
+check-flat`` on that sign-off's folder, and ``make checks`` on its final
+database.
+
+=============================================  ===============  ===============
+Figure                                         Round 1          Round 2
+=============================================  ===============  ===============
+Clock nets kept with their wires               380              439
+Late port register groups moved                2                3
+Slew repairs (buffers)                         86 (115)         22 (23)
+Hold endpoints found (buffers)                 116 (69)         92 (98)
+Cells new, resized or moved                    301              140
+Router markers left                            0                0
+Time on 8 threads, with the report             31 min           41 min
+=============================================  ===============  ===============
+
+Round 1 alone read setup -14.2 ps at SS on 14 endpoints and hold -12.1 ps
+at FF on 18 in sign-off (``--only slack,clocks,electrical,power,ir``), the
+worst hold again the scan link from ``u_merge.tile_grant[17]`` into
+``u_merge.tile_grant[22]``, neither of which the grant step had shifted.
+The threshold swaps found setup -2.5 ps on round 2's extracted wires,
+swapped 57 cells to SLVT in four passes, found no hold path to swap back,
+and left +4.6 ps.
+
+.. figure:: img/vsw_top_repair_chain.png
+   :width: 100%
+
+   The final variant of the repair chain (``scripts/layout_picture.tcl``).
+
+Sign-off of the final variant:
+
+.. code-block:: text
+
+   FAIL  slack        36 of 37 items passed, 460 s
+   OPEN  clocks       15 of 16 items passed, 661 s
+   PASS  lvs          7 of 7 items passed, 604 s
+   PASS  drc          3 of 3 items passed, 3731 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   FAIL  record       16 of 17 items passed, 0 s
+   SIGNOFF FAIL vsw_top (not signed off): 25 passed; failed: slack, levels, record; open: clocks; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Setup is +4.6 ps at SS and hold +5.0 ps at FF, every endpoint met in both
+modes at every corner; the slack check fails only on its pending row,
+which now covers nothing. The clock-pin slew is 48.4 ps at most at TT, no
+pin misses the 320 ps limit, and the static drop is 1.373% on VDD and
+1.455% on VSS at 109.55 mW. The other failures:
+
+- clocks: ``u_wcb.line_mask[81]`` is clocked 53.7 ps after the port
+  registers' mean at SS (606.1 against 552.4 ps), over the 45.5 ps of the
+  specification; the other 407 port registers are within it.
+- levels: the tile's sign-off folder that this run read was older than the
+  checkout's ``rtl/vsw_bcast.sv``, whose file date the checkout had set; the
+  tile was not signed off again in this run.
+- record: the setup figure, +4.6 ps, lies outside 2% of release 1.0's
+  -44.3 ps in ``runs/signoff.csv``, which keeps release 1.0's figures.
+
+Flat timing passed in all four sessions: setup +4.6 ps at SS and hold
++4.2 ps at FF, with +25.3 ps of setup and +4.2 ps of hold across the tile
+boundaries. The latency, reset and SLVT checks passed (top 4.86%, all
+levels 9.34%). The scan flush and the routed floorplan check were not run
+on this variant. The second round on the third trial, checked the same way
+by ``make check-flat``, also passed (setup +1.0 ps, hold +3.6 ps).
+
+Why one port register stays late
+--------------------------------
+
+The late-port step reads the group's new arrival right after it connects
+the new buffer and repeater, and the timer then holds no parasitics for
+the nets that the step creates: they get their placement estimate only at
+the resizer's next repair. A probe of the final database read
+``u_wcb.line_mask[81]`` at 643.3 ps on the extracted wires and at 658.3 ps
+with every net estimated from placement, where the step had read 589.8 ps.
+The register hangs 134 um west of the branch that feeds it; round 1 had
+moved it the same way, and read 572.7 ps for what became 641.7 ps once
+routed. The slew repair of round 1 also split that branch behind a
+BUFx16f, because the repeater placed halfway had hung 67 um of wire on it.
+
+Three changes were tried on round 1's final database and none is kept:
+
+1. The repeater beside the feed's driver instead of halfway, so that the
+   feed gains no long branch, and a group buffer of an earlier round left
+   without loads removed with its repeater (variant ``eco_round2b``, 6
+   threads, then sign-off as for the trials). The register read 65.0 ps
+   from its mean, setup -1.8 ps on one grant register, hold +5.3 ps.
+2. The touched nets estimated one by one with
+   ``est::estimate_parasitic_net``: OpenROAD stopped with signal 11 in
+   ``EstimateParasitics::computeAverageCutResistance`` at the first call,
+   in the first round's step.
+3. Every net estimated from placement for the step's readings, then the
+   extracted parasitics read again: the step moved five groups (83
+   registers, 37 to 47 ps late against a mean of 624.1 ps on those
+   estimates), after which ``repair_design`` stopped with ``[ERROR
+   EST-0104] inconsistent parasitics state``, also with the parasitics
+   source set to placement again after the reading.
+
+Sign-off reads the port registers' spread wider than the flow's timer
+does: on the second-round trial's database the flow put
+``u_wcb.line_mask[81]`` 40.7 ps after its port mean (601.2 ps, derated) and
+sign-off 52.4 ps after its own (552.6 ps). With every derate set to 1 the
+flow read 611.3 ps for that register and a mean of 572.6 ps, where sign-off
+read 604.9 and 552.6 ps. The registers that the two means count, or their
+weights, therefore differ; this was not traced further.

@@ -18,7 +18,7 @@ built in ASAP7 for 1.1 GHz as a top level with eight hardened copies of one
 ended in SIGNOFF PASS with 27 checks. The top's ended in SIGNOFF FAIL with 26
 checks passed, among them the design rule check, LVS, routing, equivalence,
 crossings, electrical and IR drop. It failed on the items below, which
-`signoff/pending` lists and which fail rather than stay open under the
+`signoff/pending` then listed and which fail rather than stay open under the
 release bars, and on the record check, whose figures were then recorded:
 
 - setup misses by 44.3 ps on 8 endpoints, the allocation's wire of about
@@ -34,14 +34,22 @@ release bars, and on the record check, whose figures were then recorded:
 
 Hold passes at every corner (+4.7 ps at FF), no pin misses the 320 ps slew
 limit, and the static drop is 1.371% on VDD and 1.454% on VSS with no hot
-spot. After the release, the repair stage gained edits of the clock tree on
-the routed wires (commit 5347ed3 and later, top closure runs, tree edits on
-the routed top). In two trials on the eighth top run's routed base they met the clock-pin
-slew limit (at most 49.6 ps at TT), and with the grant registers aimed at
-35 ps of setup slack every grant register met setup (-7.5 ps left on a
-broadcast clock gate's enable). Hold, however, read -4.5 and -10.4 ps at FF
-once every net was routed again, and the port-register skew stayed at 68
-to 70 ps. These edits are not part of release 1.0.
+spot.
+
+After the release, the repair on the routed top became three stages: a
+round with edits of the clock tree on the routed wires, a second round,
+and threshold swaps that change no wire (`make top-final`). Run end to end
+on the eighth top run's routed base with commit c3a3c1f's scripts (top
+closure runs, the repair chain end to end), the top's full sign-off passed
+setup (+4.6 ps at SS), hold (+5.0 ps at FF), clock-pin slew (48.4 ps at
+most), the design rule check, LVS, routing, equivalence and IR drop, and
+flat timing passed. It still failed: one port register, `u_wcb.line_mask[81]`,
+lies 53.7 ps from the port registers' mean against 45.5 ps (pending row
+`vsw_top:clocks`); the slack check asks for its pending row, which was
+then removed; the record check compares with release 1.0's figures. This
+was not one `make -k signoff` from a clean clone, so these figures are not
+a release. The items of the closure plan that this run leaves open are
+listed in `signoff/pending` and the top closure runs.
 
 The functional mode declares the scan inputs' setup paths false: with
 `scan_en` low they reach only deselected scan inputs of the chains' first
