@@ -961,7 +961,11 @@ tree again on the extracted wires of the base variant, before it repairs
     it. The second round runs this step again, alone, on the first round's
     extracted wires, with a tolerance of 30 ps: sign-off reads the port
     registers' spread wider than the flow does (52.4 ps where the flow read
-    40.7 ps for ``u_wcb.line_mask[81]`` on the second-round trial).
+    40.7 ps for ``u_wcb.line_mask[81]`` on the second-round trial). A group
+    of one or two registers is instead moved to the nearest leaf net within
+    30 um whose registers arrive within 10 ps of the port mean, so that no
+    new net carries its clock: the step reads a new net before it has
+    parasitics.
 
 13.6 Margins by stage
 ---------------------

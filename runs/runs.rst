@@ -412,6 +412,16 @@ means that the stage did not reach that figure.
      - 0
      - 632.45 x 200.07 um
      - `Top closure runs <top_closure.rst>`_, why one port register stays late
+   * - Top, second round with small port-register groups on a nearby leaf
+     - GDS and sign-off (part)
+     - c3a3c1f (17)
+     - -2.9 (6)
+     - -2.9 (6)
+     - +5.9 (6)
+     - 0
+     - 0
+     - 632.45 x 200.07 um
+     - `Top closure runs <top_closure.rst>`_, small port-register groups on a nearby leaf
 
 The function runs that decided something are recorded in
 `Mutation runs <mutants.rst>`_, `Virus toggle run <virus_toggle.rst>`_ and

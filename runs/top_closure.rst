@@ -603,3 +603,38 @@ sign-off 52.4 ps after its own (552.6 ps). With every derate set to 1 the
 flow read 611.3 ps for that register and a mean of 572.6 ps, where sign-off
 read 604.9 and 552.6 ps. The registers that the two means count, or their
 weights, therefore differ; this was not traced further.
+
+Small port-register groups on a nearby leaf
+-------------------------------------------
+
+A fourth change keeps new nets out of the reading: a late group of one or
+two registers is moved to the nearest leaf net within 30 um whose
+registers arrive within 10 ps of the port mean on the extracted wires
+(``flow/vsw_top/eco_ports.tcl``), and a group buffer of an earlier round
+left without loads is removed with its repeater. Larger groups are fed from
+higher up the tree as before. The second round ran with it on round 1's
+final database above (variant ``c4_round2``, 8 threads), then the threshold
+swaps and ``signoff run ... --only slack,clocks,electrical,power,ir``:
+
+.. code-block:: text
+
+   Late port registers: 1 on clkbuf_port_clk_1_net, 641.7 ps against a port mean of 599.7 ps, moved to leaf net clkbuf_leaf_27_clk_regs_far_9_net whose registers arrive at 598.4 ps, 2 buffers without loads removed
+
+=============================================  ===================  ===================
+Figure                                         Second round above   Leaf rule
+=============================================  ===================  ===================
+Port registers beyond 45.5 ps of their mean    1, 53.7 ps           0, worst 37.9 ps
+Sign-off setup at SS                           +4.6 ps              -2.9 ps, 1 endpoint
+Sign-off hold at FF                            +5.0 ps              +5.9 ps
+Register clock pins over 60 ps at TT           0, worst 48.4 ps     0, worst 48.5 ps
+Cells swapped to SLVT                          57                   44
+Static drop, VDD and VSS                       1.373%, 1.455%       1.372%, 1.455%
+=============================================  ===================  ===================
+
+The clock check now passes in full. The one setup miss runs from
+``u_link_in.link_data[207]`` to the enable of broadcast copy 2's clock
+gate across the spine, the path that the first trial's second round also
+left; the threshold swaps found no cell to swap on it. The flow keeps the
+leaf rule, and the slack row of ``signoff/pending`` carries that miss. On
+this variant only the checks named above ran, not drc, lvs or the rest,
+and no ``make -k signoff`` from a clean clone has run.

@@ -39,6 +39,71 @@ set ports_repeater BUFx8_ASAP7_75t_L
 # sign-off read 52.4 and 43.4 ps (top closure runs). The second round's
 # tolerance is therefore 30 ps (top.mk).
 
+# A group of one or two registers is hung instead on the nearest leaf net
+# within 30 um whose registers arrive within 10 ps of the port mean on the
+# extracted wires, so that no new net carries its clock: the step reads a
+# new net before it has parasitics, and a register moved 134 um through new
+# nets read 589.8 ps here and 643.3 ps once routed (top closure runs).
+set ports_leaf_group  2
+set ports_leaf_reach  [expr {30 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set ports_leaf_window 10.0
+
+# Leaf net near a point whose registers' mean arrival lies within the window
+# of a target, nearest the target; empty if none
+proc port_leaf { leaves x y reach target window exclude } {
+  set best {}
+  foreach leaf $leaves {
+    set net [[output_pin $leaf] getNet]
+    if {$net eq "NULL" || [$net getName] eq $exclude} {
+      continue
+    }
+    lassign [$leaf getLocation] leaf_x leaf_y
+    if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ![$master isBlock] &&
+          [lib_pin_is $master [[$iterm getMTerm] getName] is_register_clock]} {
+        lappend pins $iterm
+      }
+    }
+    if {![llength $pins]} {
+      continue
+    }
+    set arrival [mean_arrival $pins]
+    if {abs($arrival - $target) <= $window && ($best eq {} || abs($arrival - $target) < abs([lindex $best 1] - $target))} {
+      set best [list $net $arrival]
+    }
+  }
+  return $best
+}
+
+# Removes the buffers that drive a net left without loads, and those above
+# them that are left so in turn, with their nets. Returns their number.
+proc drop_unloaded_buffers { net } {
+  set removed 0
+  while {![llength [$net getBTerms]]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return $removed
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $removed
+    }
+    set feed [[input_pin [$driver getInst]] getNet]
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    destroy_wire $feed
+    incr removed
+    set net $feed
+  }
+  return $removed
+}
+
 set port_tolerance $::env(TOP_ECO_PORT_TOLERANCE)
 set port_groups    0
 foreach root_name {clk cfg_clk} {
@@ -73,6 +138,26 @@ foreach root_name {clk cfg_clk} {
       continue
     }
     lassign [pins_centre $group] centre_x centre_y
+    if {[llength $group] <= $ports_leaf_group} {
+      set leaves [dict get [clock_tree_walk [[$ports_block findBTerm $root_name] getNet]] leaves]
+      set leaf [port_leaf $leaves $centre_x $centre_y $ports_leaf_reach $port_mean \
+                  $ports_leaf_window $net_name]
+      if {$leaf ne {}} {
+        lassign $leaf leaf_net leaf_arrival
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $leaf_net
+        }
+        destroy_wire $leaf_net
+        destroy_wire $net
+        set removed [drop_unloaded_buffers $net]
+        full_timing_update
+        incr port_groups
+        puts [format "Late port registers: %d on %s, %.1f ps against a port mean of %.1f ps, moved to leaf net %s whose registers arrive at %.1f ps, %d buffers without loads removed" \
+                [llength $group] $net_name $before $port_mean [$leaf_net getName] $leaf_arrival $removed]
+        continue
+      }
+    }
     # The first round's buffers keep their names
     set index $port_groups
     while {[$ports_block findInst clkbuf_port_${root_name}_$index] ne "NULL"} {
@@ -105,6 +190,7 @@ foreach root_name {clk cfg_clk} {
     [input_pin $repeater] connect $feed
     destroy_wire $feed
     destroy_wire $net
+    drop_unloaded_buffers $net
     full_timing_update
     incr port_groups
     puts [format "Late port registers: %d on %s, %.1f ps against a port mean of %.1f ps, fed %d levels above through %s: %.1f ps" \

@@ -44,12 +44,16 @@ closure runs, the repair chain end to end), the top's full sign-off passed
 setup (+4.6 ps at SS), hold (+5.0 ps at FF), clock-pin slew (48.4 ps at
 most), the design rule check, LVS, routing, equivalence and IR drop, and
 flat timing passed. It still failed: one port register, `u_wcb.line_mask[81]`,
-lies 53.7 ps from the port registers' mean against 45.5 ps (pending row
-`vsw_top:clocks`); the slack check asks for its pending row, which was
+lies 53.7 ps from the port registers' mean against 45.5 ps; the slack check asks for its pending row, which was
 then removed; the record check compares with release 1.0's figures. This
 was not one `make -k signoff` from a clean clone, so these figures are not
-a release. The items of the closure plan that this run leaves open are
-listed in `signoff/pending` and the top closure runs.
+a release. A later second round that moves small late groups of port
+registers to a nearby leaf net (top closure runs, small port-register
+groups on a nearby leaf) met the port-register limit (37.9 ps at most) and
+left setup 2.9 ps short on one path, into broadcast copy 2's clock gate
+(pending row `vsw_top:slack`); only the slack, clock, electrical, power
+and IR checks ran on it. The items of the closure plan that are still open
+are listed in `signoff/pending` and the top closure runs.
 
 The functional mode declares the scan inputs' setup paths false: with
 `scan_en` low they reach only deselected scan inputs of the chains' first
