@@ -634,7 +634,10 @@ Static drop, VDD and VSS                       1.373%, 1.455%       1.372%, 1.45
 The clock check now passes in full. The one setup miss runs from
 ``u_link_in.link_data[207]`` to the enable of broadcast copy 2's clock
 gate across the spine, the path that the first trial's second round also
-left; the threshold swaps found no cell to swap on it. The flow keeps the
-leaf rule, and the slack row of ``signoff/pending`` carries that miss. On
-this variant only the checks named above ran, not drc, lvs or the rest,
-and no ``make -k signoff`` from a clean clone has run.
+left; the threshold swaps found no cell to swap on it. ``make check-flat``
+on this sign-off's folder failed on that path alone (func slow setup -2.9
+ps); the other three sessions passed, with +22.7 ps of setup and +4.4 ps of
+hold across the tile boundaries. The flow keeps the leaf rule, and the
+slack and flat-timing rows of ``signoff/pending`` carry that miss. On this
+variant only these checks ran, not drc, lvs or the rest, and no ``make -k
+signoff`` from a clean clone has run.

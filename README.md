@@ -50,8 +50,9 @@ was not one `make -k signoff` from a clean clone, so these figures are not
 a release. A later second round that moves small late groups of port
 registers to a nearby leaf net (top closure runs, small port-register
 groups on a nearby leaf) met the port-register limit (37.9 ps at most) and
-left setup 2.9 ps short on one path, into broadcast copy 2's clock gate
-(pending row `vsw_top:slack`); only the slack, clock, electrical, power
+left setup 2.9 ps short on one path, into broadcast copy 2's clock gate,
+in sign-off and in flat timing (pending rows `vsw_top:slack` and
+`flat_timing`); only the slack, clock, electrical, power
 and IR checks ran on it. The items of the closure plan that are still open
 are listed in `signoff/pending` and the top closure runs.
 
