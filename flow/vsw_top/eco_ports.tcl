@@ -4,8 +4,10 @@
 
 # Sourced on the routed, extracted top before the repairs: by eco_sinks.tcl
 # in the first repair round, before any other tree edit, and alone as the
-# second round's ECO_PRE_REPAIR_TCL (top.mk). The arrivals of edited nets
-# are estimated from placement.
+# second round's ECO_PRE_REPAIR_TCL (top.mk). Arrivals are read on the
+# extracted wires; a net that an edit creates has no parasitics until the
+# repair that follows estimates it, so a reading through new nets is early
+# (below).
 source [file join $::env(DESIGN_DIR) clock_tree.tcl]
 source [file join $::env(DESIGN_DIR) tree_edits.tcl]
 source [file join $::env(DESIGN_DIR) .. lib timing_update.tcl]
@@ -23,7 +25,8 @@ set ports_repeater BUFx8_ASAP7_75t_L
 # the mean in the first tree-edit trial. Port registers later than the mean
 # by more than TOP_ECO_PORT_TOLERANCE (ps, slow corner) are taken off their
 # net, a group for each net. They are chosen before any other edit, on the
-# extracted wires: after the repeaters below, the estimates put no port
+# extracted wires: after the slow-buffer repeaters of eco_sinks.tcl, the
+# estimates put no port
 # register more than 22.8 ps after the mean, where sign-off read 68.4 ps.
 # Each group gets a buffer at its centre, fed through a repeater halfway
 # from a net higher up the tree. Each level up to six above the group's net
@@ -61,14 +64,7 @@ proc port_leaf { leaves x y reach target window exclude } {
     if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} {
       continue
     }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && ![$master isBlock] &&
-          [lib_pin_is $master [[$iterm getMTerm] getName] is_register_clock]} {
-        lappend pins $iterm
-      }
-    }
+    set pins [register_pins $net]
     if {![llength $pins]} {
       continue
     }
@@ -139,6 +135,7 @@ foreach root_name {clk cfg_clk} {
     }
     lassign [pins_centre $group] centre_x centre_y
     if {[llength $group] <= $ports_leaf_group} {
+      # Walked again, since an earlier group may have removed leaf buffers
       set leaves [dict get [clock_tree_walk [[$ports_block findBTerm $root_name] getNet]] leaves]
       set leaf [port_leaf $leaves $centre_x $centre_y $ports_leaf_reach $port_mean \
                   $ports_leaf_window $net_name]

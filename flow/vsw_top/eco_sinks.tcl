@@ -3,7 +3,9 @@
 # ============================================================================
 
 # Sourced by eco_clocks.tcl on the routed, extracted top, before the
-# repairs. The arrivals of edited nets are estimated from placement.
+# repairs. A net that an edit creates has no parasitics until the repair
+# that follows estimates it, so arrivals read through new nets are early
+# (top closure runs).
 
 set sinks_block   [ord::get_db_block]
 set sinks_dbu     [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -59,12 +61,7 @@ proc buffered_clock_nets { root } {
 proc far_sinks { net reach } {
   lassign [[[$net getFirstOutput] getInst] getLocation] x y
   set far {}
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$iterm isInputSignal] || [$master isBlock] ||
-        ![lib_pin_is $master [[$iterm getMTerm] getName] is_register_clock]} {
-      continue
-    }
+  foreach iterm [register_pins $net] {
     lassign [[$iterm getInst] getLocation] sink_x sink_y
     if {abs($sink_x - $x) + abs($sink_y - $y) > $reach} {
       lappend far $iterm
@@ -174,12 +171,8 @@ puts "Slow buffer inputs: $repeaters repeaters"
 # Worst slow-corner slew at a net's register clock pins
 proc register_slew { net } {
   set worst 0.0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ![$master isBlock] &&
-        [lib_pin_is $master [[$iterm getMTerm] getName] is_register_clock]} {
-      set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max])}]
-    }
+  foreach iterm [register_pins $net] {
+    set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max])}]
   }
   return $worst
 }

@@ -40,6 +40,19 @@ proc buffer_pins { feed master name x y iterms } {
   return $buffer
 }
 
+# Register clock pins on a net, macros left out
+proc register_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![$master isBlock] &&
+        [lib_pin_is $master [[$iterm getMTerm] getName] is_register_clock]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
 # Mean slow-corner clock arrival over pins
 proc mean_arrival { iterms } {
   return [lindex [spread [lmap iterm $iterms {clock_arrival [pin_name $iterm]}]] 0]
