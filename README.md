@@ -76,12 +76,16 @@ its commit.
 ## Targets
 
 The targets of the specification are listed below with the measured figure,
-the run that gave it and the commit it was run on.
+the run that gave it and the commit it was run on. Open: setup at the top
+(-44.3 ps in release 1.0; -2.9 ps on one path in the latest repair run,
+which was not a clean-clone run) and the write master's full rate at a
+128-cycle round trip; the port-register skew of the clock check is met in
+the latest repair run only. The other targets below are met.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, setup at SS (placed, before the tree) | 909 ps, WNS >= -45 ps at placement | tile +9.9 ps, top +5.7 ps | tile placement run, 259176f; top placement run, 20c4bfb |
-| Setup and hold at SS and FF, extracted, 5% OCV | slack >= 0 in every mode | tile setup +18.7 ps (SS), hold +1.1 ps (FF); top setup -44.3 ps (SS, 8 endpoints), hold +4.7 ps (FF); flat across the hierarchy -44.3 ps and +4.7 ps (eighth top run: top -15.5 ps and +3.6 ps) | release 1.0, 30fe307 |
+| Setup and hold at SS and FF, extracted, 5% OCV | slack >= 0 in every mode | tile setup +18.7 ps (SS), hold +1.1 ps (FF); top setup -44.3 ps (SS, 8 endpoints), hold +4.7 ps (FF); flat across the hierarchy -44.3 ps and +4.7 ps (eighth top run: top -15.5 ps and +3.6 ps; repair chain end to end on it: top and flat setup +4.6 ps, hold +5.0 and +4.2 ps; its second round with the leaf rule: top and flat setup -2.9 ps on 1 endpoint, hold +5.9 ps) | release 1.0, 30fe307; top closure runs, c3a3c1f and 6dfd615 |
 | Throughput, sustained workload | >= 1.0 primitives per cycle | 1.0000 | bench `test=workload` in sign-off, release 1.0, 30fe307 |
 | Coded density, sustained workload | 0.75 to 0.999 bits per bin per primitive | 0.9489 | bench `test=workload` in sign-off, release 1.0, 30fe307 |
 | Word latency without contention | <= 16 cycles | 12 cycles, one word in each tile | `make check-latency`, release 1.0, 30fe307 |
