@@ -52,7 +52,10 @@ set ports_leaf_reach  [expr {30 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set ports_leaf_window 10.0
 
 # Leaf net near a point whose registers' mean arrival lies within the window
-# of a target, nearest the target; empty if none
+# of a target, nearest the target; empty if none. A net that an earlier
+# group's edit made in the same step is not excluded, and is read without
+# parasitics: the first round of the clean-clone chain hung one register on
+# clkbuf_port_clk_0_net that way (top closure runs).
 proc port_leaf { leaves x y reach target window exclude } {
   set best {}
   foreach leaf $leaves {
@@ -127,12 +130,6 @@ foreach root_name {clk cfg_clk} {
   dict for {net_name group} $late {
     set net    [$ports_block findNet $net_name]
     set before [mean_arrival $group]
-    set feeds  [nets_above $net 6]
-    if {![llength $feeds]} {
-      puts [format "Late port registers: %d on %s at %.1f ps, no buffer above the net" \
-              [llength $group] $net_name $before]
-      continue
-    }
     lassign [pins_centre $group] centre_x centre_y
     if {[llength $group] <= $ports_leaf_group} {
       # Walked again, since an earlier group may have removed leaf buffers
@@ -154,6 +151,14 @@ foreach root_name {clk cfg_clk} {
                 [llength $group] $net_name $before $port_mean [$leaf_net getName] $leaf_arrival $removed]
         continue
       }
+    }
+    # A small group with no leaf in reach, or a larger one, is fed from
+    # higher up the tree
+    set feeds [nets_above $net 6]
+    if {![llength $feeds]} {
+      puts [format "Late port registers: %d on %s at %.1f ps, no buffer above the net" \
+              [llength $group] $net_name $before]
+      continue
     }
     # The first round's buffers keep their names
     set index $port_groups
