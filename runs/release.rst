@@ -2,11 +2,107 @@
 Release runs
 ============
 
-``make -k signoff`` has run three times from a fresh clone, each time in an
+``make -k signoff`` has run four times from a fresh clone, each time in an
 empty folder with an empty home folder and only the tools' paths set. The
 third run, on commit 30fe307, is release 1.0. It applied the release bars
 (``SIGNOFF_FLAGS=--release``), under which an item on the pending list
-fails instead of staying open.
+fails instead of staying open. The fourth, on commit 1ef03ff, ran without
+them and is not a release.
+
+Fourth run from a clean clone
+=============================
+
+``make -k signoff NUM_CORES=8 SIGNOFF_CORES=6`` ran from a fresh clone of
+commit 1ef03ff, on a machine that held no earlier result. The thread counts
+were fixed. A trial of the repair stages (top closure runs, clock-gate
+margin in the repair) shared the machine on 8 threads from the base
+variant's end to the threshold swaps, so the wall times are those of a
+shared machine.
+
+=====================================  ==========  ===========================
+Part                                   Time        Result
+=====================================  ==========  ===========================
+Tile, synthesis to GDS                 55 min      0 router markers
+Tile sign-off                          11 min      SIGNOFF PASS
+Tile views, one corner per session     1 min       LEF and three Liberty views
+Top, synthesis to placement            6 min
+Top, clock tree                        6 min
+Top, global route and repair           16 min      no overflow, 579,815 um
+Top, detailed routing                  45 min      0 router markers
+Top, fill, GDS and final report        6 min
+Top, repair round 1 and its report     37 min      0 router markers
+Top, repair round 2 and its report     50 min      0 router markers
+Top, threshold swaps, report, GDS      16 min
+Top sign-off                           51 min      SIGNOFF FAIL (record; slack
+                                                   open)
+Project checks                         21 min      FLAT and AXI FAIL, the rest
+                                                   passed
+=====================================  ==========  ===========================
+
+The tile came out as in the release runs, and its sign-off passed with 27
+checks, setup +18.7 ps at SS and hold +1.1 ps at FF. The top's base variant
+came out as the eighth top run's (the same 579,815 um of global route), and
+the repair chain of that commit ran on it (top closure runs, the repair
+chain from a clean clone). The top's sign-off:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 506 s
+         fail setup/func/SS: -0.00408 ns (at least 0), u_link_in.link_data[207]$_DFF_P_/QN to u_bcast.g_copy[2].u_gate.u_icg/ENA; 1 of 9755 endpoints miss, by 0.00408 ns in all
+   PASS  clocks       16 of 16 items passed, 722 s
+   PASS  drc          3 of 3 items passed, 3067 s
+   FAIL  record       16 of 17 items passed, 0 s
+         fail setup_slack_ns: -0.00408, recorded as -0.044343 (within 0.0182)
+   SIGNOFF FAIL vsw_top (not signed off): 27 passed; failed: record; open: slack; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every other check passed, among them LVS, routing, equivalence, gate-level
+simulation, electrical and IR drop. The record check failed because
+``runs/signoff.csv`` still held release 1.0's figures; in the same clone's
+build, ``signoff run signoff/vsw_top.toml --only placement,routing,power,slack
+--record`` then wrote this run's figures to it, and they are now committed.
+
+=============================================  ===============  ===============
+Figure                                         Release 1.0      Fourth run
+=============================================  ===============  ===============
+Sign-off setup at SS                           -44.3 ps,        -4.1 ps,
+                                               8 endpoints      1 endpoint
+Sign-off hold                                  +4.7 ps at FF    +3.8 ps at FF
+Pins over the 320 ps slew limit                0                0, worst 240.4
+Register clock pins over 60 ps at TT           19, worst 109.3  0, worst 50.4
+Port registers beyond 45.5 ps of their mean    3, 59.0 ps       0, worst 39.3
+Static drop at the bumps, VDD and VSS          1.371%, 1.454%   1.372%, 1.455%
+Power at virus activity                        109.42 mW        109.52 mW
+Flat timing, setup at SS                       -44.3 ps         -4.1 ps
+Flat timing, hold at FF                        +4.7 ps          +3.8 ps
+=============================================  ===============  ===============
+
+The one setup miss is the enable of broadcast copy 2's clock gate, which
+``signoff/pending`` lists (``vsw_top:slack``), so the slack check stays
+open rather than failing; its cause is recorded in the top closure runs.
+
+The project's checks on the final databases, each with its bad input:
+
+=====================================  =====================================
+Check                                  Result
+=====================================  =====================================
+Word latency                           PASS, 12 cycles, limit 16
+Control outputs after reset            PASS, 10 outputs known
+SLVT share                             PASS, at most 9.74% at every level
+Floorplan, pins, scan stitching        PASS at both levels (857 and 1,357
+                                       items)
+Scan flush, tile                       PASS, 4 chains, 6,900 flops
+Scan flush, top                        PASS, 17 chains, 58,853 flops
+Flat timing                            FAIL, func slow -4.1 ps, 1 endpoint;
+                                       the other three sessions pass; across
+                                       the tiles' boundaries setup at least
+                                       +8.9 ps, hold at least +5.4 ps
+Virus toggle rate                      PASS, 1.913 times the workload's
+Write master at a 128-cycle round      FAIL, 0.9846 beats per cycle, the
+trip                                   listed miss
+=====================================  =====================================
+
+The top's views and the hand-off folder were being written when this
+record was made; their outcome is given below once known.
 
 Third release run: release 1.0
 ==============================

@@ -422,6 +422,26 @@ means that the stage did not reach that figure.
      - 0
      - 632.45 x 200.07 um
      - `Top closure runs <top_closure.rst>`_, small port-register groups on a nearby leaf
+   * - Fourth run from a clean clone (make -k signoff, not a release)
+     - GDS, full sign-off and project checks
+     - 1ef03ff
+     - -4.1 (6)
+     - -4.1 (6)
+     - +3.8 (6)
+     - 0
+     - 0
+     - 632.45 x 200.07 um
+     - `Release runs <release.rst>`_, fourth run from a clean clone
+   * - Top, clock-gate margin in the repair (not kept)
+     - GDS and final report
+     - 1ef03ff (19)
+     - -4.0 (19)
+     - -15.6 (19)
+     - +3.7 (19)
+     - 0
+     - 0
+     - 632.45 x 200.07 um
+     - `Top closure runs <top_closure.rst>`_, clock-gate margin in the repair
 
 The function runs that decided something are recorded in
 `Mutation runs <mutants.rst>`_, `Virus toggle run <virus_toggle.rst>`_ and
@@ -460,3 +480,8 @@ The function runs that decided something are recorded in
 (18) Round 1 ran with the scripts of edf29a9, which that commit moves
      between files without a change; all three stages on 8 threads from the
      eighth top run's routed base.
+(19) That commit's repair stages with an SDC, not committed, that gives the
+     top's clock gates 10 ps more setup uncertainty; the flow's final report
+     of the swapped variant, which reads with that margin. Its setup figure
+     is given without the margin.
+

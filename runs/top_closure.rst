@@ -641,3 +641,81 @@ hold across the tile boundaries. The flow keeps the leaf rule, and the
 slack and flat-timing rows of ``signoff/pending`` carry that miss. On this
 variant only these checks ran, not drc, lvs or the rest, and no ``make -k
 signoff`` from a clean clone has run.
+
+The repair chain from a clean clone
+-----------------------------------
+
+``make -k signoff NUM_CORES=8 SIGNOFF_CORES=6`` ran from a fresh clone of
+commit 1ef03ff (release runs, fourth run from a clean clone). Its base
+variant came out as the eighth top run's, with the same 579,815 um of
+global route, so the base of every earlier trial on 8 threads was rebuilt
+exactly. The repair chain then ran with that commit's scripts, in which the
+leaf rule also acts in the first round:
+
+.. code-block:: text
+
+   round 1: Late port registers: 2 on clknet_port_core_5, 638.8 ps against a port mean of 586.4 ps, fed 1 levels above through clkbuf_port_clk_0_repeater: 585.9 ps
+   round 1: Late port registers: 1 on clknet_port_core_16, 622.1 ps against a port mean of 586.4 ps, moved to leaf net clkbuf_port_clk_0_net whose registers arrive at 585.9 ps, 1 buffers without loads removed
+   round 2: Late port registers: 30 on clknet_port_core_6, 630.5 ps against a port mean of 599.4 ps, fed 3 levels above through clkbuf_port_clk_1_repeater: 587.3 ps
+   round 2: Late port registers: 29 on clknet_port_core_7, 631.4 ps against a port mean of 599.4 ps, fed 3 levels above through clkbuf_port_clk_2_repeater: 586.6 ps
+   threshold swaps: after slow setup WNS -4.1 ps TNS -4.1 ps hold WNS 14.7 ps
+
+The second line shows a weakness of the leaf rule: the leaf net that it
+chose, ``clkbuf_port_clk_0_net``, is the one that the first group's edit
+had just made, so its 585.9 ps was read without parasitics, which is what
+the rule is meant to avoid. The rule does not yet exclude nets made in the
+same step.
+
+The one endpoint left is again the enable of broadcast copy 2's clock gate:
+
+.. code-block:: text
+
+   Startpoint: u_link_in.link_data[207]$_DFF_P_
+   Endpoint: u_bcast.g_copy[2].u_gate.u_icg (rising clock gating-check end-point clocked by clk)
+                         559.5  559.5   clock network delay (propagated)
+        2    4.5   67.5   86.2  645.6 ^ u_link_in.link_data[207]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+                  142.5   47.0 1176.9 ^ u_bcast.g_copy[2].u_gate.u_icg/ENA (ICGx2_ASAP7_75t_L)
+                         342.7 1251.7   clock network delay (propagated)
+                                 -4.1   slack (VIOLATED)
+
+The full sign-off of this variant (release runs, fourth run from a clean
+clone) read the same -4.1 ps on that endpoint and passed every other check
+but record: port registers within 39.3 ps of their mean, register clock
+pins at 50.4 ps at most, hold +3.8 ps at FF, drop 1.372% and 1.455%. Flat
+timing read -4.1 ps on that endpoint alone.
+
+Its cause is in the structure, not in the repair: the gate sits above the
+208 registers of its copy, so its clock arrives 216.8 ps before the
+launching register's, and the enable runs from the link's valid register at
+the west edge to the third column of tiles through ten cells, all of them
+SLVT buffers and gates of strength 2 to 16. Sizing, buffering and
+threshold swaps have left it between +4.6 and -4.1 ps in four chains.
+
+Clock-gate margin in the repair (not kept)
+------------------------------------------
+
+A trial gave the repair stages 10 ps more setup margin at the clock gates:
+an SDC read after the flow constraints set 37 ps of setup uncertainty, where
+the functional constraints give 27 ps, on the clock pins of the top's 22
+gates. It ran from the same base on 8 threads. Two findings on the tool:
+uncertainty set on a pin for setup alone timed that pin's hold with none,
+which the first attempt showed (on the base variant before repair, hold
+WNS at SS read +1.5 ps where the chain reads -3.7 ps) and which a second attempt, setting 8 ps of hold again, cured;
+and the pin's uncertainty also holds for every register below the gate,
+since their clock passes through that pin (``u_drain.line_data[4]`` read 37
+ps), so the margin covered the gated domains and not only the enables.
+
+=============================================  ===================  ===================
+Flow figure after the threshold swaps          Chain of 1ef03ff     With the gate margin
+=============================================  ===================  ===================
+Enable of broadcast copy 2's gate, slow        -4.1 ps              -4.0 ps (-14.0 ps
+                                                                    read with the margin)
+Setup TNS as the stage reads it, slow          -4.1 ps              -15.6 ps, with the
+                                                                    margin
+Cells swapped to SLVT                          45                   150
+=============================================  ===================  ===================
+
+The repair did not move the enable, so the margin is not kept, and its
+constraints were not committed. The
+remaining ways are at the cause: the gate's place in the tree or the copy's
+structure (an RTL change, which needs this report as its reason).

@@ -51,10 +51,23 @@ a release. A later second round that moves small late groups of port
 registers to a nearby leaf net (top closure runs, small port-register
 groups on a nearby leaf) met the port-register limit (37.9 ps at most) and
 left setup 2.9 ps short on one path, into broadcast copy 2's clock gate,
-in sign-off and in flat timing (pending rows `vsw_top:slack` and
-`flat_timing`); only the slack, clock, electrical, power
+in sign-off and in flat timing; only the slack, clock, electrical, power
 and IR checks ran on it. The items of the closure plan that are still open
 are listed in `signoff/pending` and the top closure runs.
+
+The latest `make -k signoff` from a clean clone ran on commit 1ef03ff
+without the release bars (release runs, fourth run from a clean clone). The
+tile signed off (SIGNOFF PASS). The top's sign-off passed 27 checks, the
+clock check among them (port registers within 39.3 ps of their mean,
+register clock pins at 50.4 ps at most), with hold +3.8 ps at FF and a
+drop of 1.372% and 1.455%. It ended in SIGNOFF FAIL on the record check,
+whose figures were then written to `runs/signoff.csv`, and left one setup
+path open, 4.1 ps short at SS: the enable of broadcast copy 2's clock gate,
+from the link's valid register at the west edge, which the gate's early
+clock leaves 216.8 ps less time than a register (pending row
+`vsw_top:slack`). Flat timing fails on that path alone (`flat_timing`);
+the other project checks passed, but for the write master's listed miss.
+The hand-off step of that run is described in the release runs.
 
 The functional mode declares the scan inputs' setup paths false: with
 `scan_en` low they reach only deselected scan inputs of the chains' first
@@ -77,15 +90,14 @@ its commit.
 
 The targets of the specification are listed below with the measured figure,
 the run that gave it and the commit it was run on. Open: setup at the top
-(-44.3 ps in release 1.0; -2.9 ps on one path in the latest repair run,
-which was not a clean-clone run) and the write master's full rate at a
-128-cycle round trip; the port-register skew of the clock check is met in
-the latest repair run only. The other targets below are met.
+(-44.3 ps in release 1.0; -4.1 ps on one path in the fourth run from a
+clean clone, on 1ef03ff) and the write master's full rate at a 128-cycle
+round trip. The other targets below are met.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, setup at SS (placed, before the tree) | 909 ps, WNS >= -45 ps at placement | tile +9.9 ps, top +5.7 ps | tile placement run, 259176f; top placement run, 20c4bfb |
-| Setup and hold at SS and FF, extracted, 5% OCV | slack >= 0 in every mode | tile setup +18.7 ps (SS), hold +1.1 ps (FF); top setup -44.3 ps (SS, 8 endpoints), hold +4.7 ps (FF); flat across the hierarchy -44.3 ps and +4.7 ps (eighth top run: top -15.5 ps and +3.6 ps; repair chain end to end on it: top and flat setup +4.6 ps, hold +5.0 and +4.2 ps; its second round with the leaf rule: top and flat setup -2.9 ps on 1 endpoint, hold +5.9 ps) | release 1.0, 30fe307; top closure runs, c3a3c1f and 6dfd615 |
+| Setup and hold at SS and FF, extracted, 5% OCV | slack >= 0 in every mode | tile setup +18.7 ps (SS), hold +1.1 ps (FF); top setup -44.3 ps (SS, 8 endpoints), hold +4.7 ps (FF); flat across the hierarchy -44.3 ps and +4.7 ps (eighth top run: top -15.5 ps and +3.6 ps; repair chain end to end on it: top and flat setup +4.6 ps, hold +5.0 and +4.2 ps; its second round with the leaf rule: top and flat setup -2.9 ps on 1 endpoint, hold +5.9 ps; fourth run from a clean clone: top and flat setup -4.1 ps on 1 endpoint, hold +3.8 ps) | release 1.0, 30fe307; top closure runs, c3a3c1f and 6dfd615; release runs, fourth run from a clean clone, 1ef03ff |
 | Throughput, sustained workload | >= 1.0 primitives per cycle | 1.0000 | bench `test=workload` in sign-off, release 1.0, 30fe307 |
 | Coded density, sustained workload | 0.75 to 0.999 bits per bin per primitive | 0.9489 | bench `test=workload` in sign-off, release 1.0, 30fe307 |
 | Word latency without contention | <= 16 cycles | 12 cycles, one word in each tile | `make check-latency`, release 1.0, 30fe307 |
