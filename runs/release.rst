@@ -35,8 +35,10 @@ Top, repair round 2 and its report     50 min      0 router markers
 Top, threshold swaps, report, GDS      16 min
 Top sign-off                           51 min      SIGNOFF FAIL (record; slack
                                                    open)
-Project checks                         21 min      FLAT and AXI FAIL, the rest
+Project checks                         17 min      FLAT and AXI FAIL, the rest
                                                    passed
+Top views, hand-off folder             13 min      both levels' views
+Whole run                              5 h 29 min  make stopped with errors
 =====================================  ==========  ===========================
 
 The tile came out as in the release runs, and its sign-off passed with 27
@@ -76,7 +78,9 @@ Flat timing, setup at SS                       -44.3 ps         -4.1 ps
 Flat timing, hold at FF                        +4.7 ps          +3.8 ps
 =============================================  ===============  ===============
 
-The one setup miss is the enable of broadcast copy 2's clock gate, which
+The routed top of this run is shown in
+``runs/img/vsw_top_fourth_clean_run.png``. The one setup miss is the
+enable of broadcast copy 2's clock gate, which
 ``signoff/pending`` lists (``vsw_top:slack``), so the slack check stays
 open rather than failing; its cause is recorded in the top closure runs.
 
@@ -101,8 +105,16 @@ Write master at a 128-cycle round      FAIL, 0.9846 beats per cycle, the
 trip                                   listed miss
 =====================================  =====================================
 
-The top's views and the hand-off folder were being written when this
-record was made; their outcome is given below once known.
+``make handoff`` then wrote ``build/handoff`` from the databases that
+sign-off judged: its manifest lists 34 files (385,814,001 bytes) with size,
+SHA-256 and run, both verdicts as above, and the commit as
+``1ef03ff363be187700bec9a5ca85cf77efd5e5d0`` without a ``-dirty`` mark.
+Make then stopped with errors, as the failed flat-timing and round-trip
+checks and the top's verdict require.
+
+Not run or not judged in this run: the lock check found no locked limits
+beside the clone's folder; the floorplan and toggle checks' own bad-input
+targets are not part of ``make signoff``.
 
 Third release run: release 1.0
 ==============================
