@@ -480,8 +480,9 @@ The function runs that decided something are recorded in
 (18) Round 1 ran with the scripts of edf29a9, which that commit moves
      between files without a change; all three stages on 8 threads from the
      eighth top run's routed base.
-(19) That commit's repair stages with an SDC, not committed, that gives the
-     top's clock gates 10 ps more setup uncertainty; the flow's final report
-     of the swapped variant, which reads with that margin. Its setup figure
-     is given without the margin.
+(19) That commit's repair stages with the late-port step of 2b9a098 and an
+     SDC, not committed, that gives the top's clock gates 10 ps more setup
+     uncertainty; the flow's final report of the swapped variant, which
+     reads with that margin. Its setup figure is that reading less the
+     10 ps, not timed apart.
 

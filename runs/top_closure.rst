@@ -648,8 +648,8 @@ The repair chain from a clean clone
 ``make -k signoff NUM_CORES=8 SIGNOFF_CORES=6`` ran from a fresh clone of
 commit 1ef03ff (release runs, fourth run from a clean clone). Its base
 variant came out as the eighth top run's, with the same 579,815 um of
-global route, so the base of every earlier trial on 8 threads was rebuilt
-exactly. The repair chain then ran with that commit's scripts, in which the
+global route, which indicates that the base of the earlier trials on 8
+threads was rebuilt as it was; no other figure of the two was compared. The repair chain then ran with that commit's scripts, in which the
 leaf rule also acts in the first round:
 
 .. code-block:: text
@@ -700,22 +700,23 @@ the functional constraints give 27 ps, on the clock pins of the top's 22
 gates. It ran from the same base on 8 threads. Two findings on the tool:
 uncertainty set on a pin for setup alone timed that pin's hold with none,
 which the first attempt showed (on the base variant before repair, hold
-WNS at SS read +1.5 ps where the chain reads -3.7 ps) and which a second attempt, setting 8 ps of hold again, cured;
-and the pin's uncertainty also holds for every register below the gate,
+WNS at SS read +1.5 ps where the chain reads -3.7 ps) and which a second
+attempt, setting 8 ps of hold again, cured; and the pin's uncertainty also holds for every register below the gate,
 since their clock passes through that pin (``u_drain.line_data[4]`` read 37
 ps), so the margin covered the gated domains and not only the enables.
 
 =============================================  ===================  ===================
 Flow figure after the threshold swaps          Chain of 1ef03ff     With the gate margin
 =============================================  ===================  ===================
-Enable of broadcast copy 2's gate, slow        -4.1 ps              -4.0 ps (-14.0 ps
-                                                                    read with the margin)
+Enable of broadcast copy 2's gate, slow        -4.1 ps              -14.0 ps read with
+                                                                    the margin, so -4.0
+                                                                    ps without it (not
+                                                                    timed apart)
 Setup TNS as the stage reads it, slow          -4.1 ps              -15.6 ps, with the
                                                                     margin
 Cells swapped to SLVT                          45                   150
 =============================================  ===================  ===================
 
 The repair did not move the enable, so the margin is not kept, and its
-constraints were not committed. The
-remaining ways are at the cause: the gate's place in the tree or the copy's
+constraints were not committed. The remaining ways are at the cause: the gate's place in the tree or the copy's
 structure (an RTL change, which needs this report as its reason).
