@@ -32,10 +32,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The buffer and pointer SRAMs have a typical view only, so their own delays
-# carry twice the margin.
+# and their setup and hold checks carry twice the margin. OpenSTA scales a
+# setup check by the late factor and a hold check by the early one, so both
+# check factors are 1.10 and each check grows from 50 to 55 ps.
 set typical_only [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late  1.10 -cell_delay $typical_only
+set_timing_derate -early 1.10 -cell_check $typical_only
+set_timing_derate -late  1.10 -cell_check $typical_only
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

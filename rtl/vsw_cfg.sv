@@ -88,6 +88,7 @@ module vsw_cfg
 
   logic  reset_stage1;
   logic  reset_stage2;
+  logic  access_reset;
   logic  port_open;
 
   always_ff @(posedge cfg_clk) begin
@@ -95,6 +96,10 @@ module vsw_cfg
     reset_stage2 <= reset_stage1;
   end
 
+  // The access state, the ready flops and the response valids are cleared
+  // from the edge at which cfg_rst_n is first sampled low, so that an access
+  // whose handshake falls on that edge gets no response.
+  assign access_reset = !(cfg_rst_n && reset_stage1);
   assign cfg_in_reset = !(reset_stage1 && reset_stage2);
   assign port_open    = reset_stage1 && reset_stage2 && core_out_of_reset;
 
@@ -233,12 +238,11 @@ module vsw_cfg
   assign write_respond = ((write_phase == PHASE_ACCEPT) && !write_issue)
                          || ((write_phase == PHASE_TABLE) && table_acked);
 
-  // The access state is cleared by the first reset stage, with the ready
-  // and response flops. The master is reset with cfg_rst_n, so an access
-  // in flight then has no master left, and a phase that ran on into the
-  // second stage would raise its response after the reset.
+  // The master is reset with cfg_rst_n, so an access in flight then has no
+  // master left, and a phase that ran on would raise its response during or
+  // after the reset.
   always_ff @(posedge cfg_clk) begin
-    if (!reset_stage1) begin
+    if (access_reset) begin
       write_phase <= PHASE_IDLE;
     end else begin
       case (write_phase)
@@ -271,7 +275,7 @@ module vsw_cfg
   // The response valid drops on the raw ready, because a captured ready
   // would show the response for one cycle too many.
   always_ff @(posedge cfg_clk) begin
-    if (!reset_stage1) begin
+    if (access_reset) begin
       write_ready   <= 1'b0;
       s_axil_bvalid <= 1'b0;
     end else begin
@@ -368,7 +372,7 @@ module vsw_cfg
                         || ((read_phase == PHASE_TABLE) && table_acked);
 
   always_ff @(posedge cfg_clk) begin
-    if (!reset_stage1) begin
+    if (access_reset) begin
       read_phase <= PHASE_IDLE;
     end else begin
       case (read_phase)
@@ -399,7 +403,7 @@ module vsw_cfg
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (!reset_stage1) begin
+    if (access_reset) begin
       read_ready    <= 1'b0;
       s_axil_rvalid <= 1'b0;
     end else begin

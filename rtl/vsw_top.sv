@@ -63,20 +63,20 @@ module vsw_top
   // Core reset pipeline
   // --------------------------------------------------------------------------
 
-  // The first stage clears the port valids, the second resets the top's own
-  // logic, and the third matches the stage that each tile adds
+  // The first stage clears the port valids and feeds the tiles, which
+  // register it once more. The second resets the top's own logic at the same
+  // edges as the tiles' stage resets the tiles, so that no part of the core
+  // runs on state that another part has not yet reset.
   logic rst_first_n;
   logic rst_core_n;
-  logic rst_third_n;
   logic core_out_of_reset;
 
   always_ff @(posedge clk) begin
     rst_first_n <= rst_n;
     rst_core_n  <= rst_first_n;
-    rst_third_n <= rst_core_n;
   end
 
-  assign core_out_of_reset = rst_first_n & rst_core_n & rst_third_n;
+  assign core_out_of_reset = rst_first_n & rst_core_n;
 
   // --------------------------------------------------------------------------
   // Internal signals
@@ -185,7 +185,7 @@ module vsw_top
 
   vsw_tile u_tile0 (
     .clk           (clk),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_first_n),
     .scan_en       (scan_en),
     .scan_in       (tile_scan_in[0]),
     .scan_out      (tile_scan_out[0]),
@@ -208,7 +208,7 @@ module vsw_top
 
   vsw_tile u_tile1 (
     .clk           (clk),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_first_n),
     .scan_en       (scan_en),
     .scan_in       (tile_scan_in[1]),
     .scan_out      (tile_scan_out[1]),
@@ -231,7 +231,7 @@ module vsw_top
 
   vsw_tile u_tile2 (
     .clk           (clk),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_first_n),
     .scan_en       (scan_en),
     .scan_in       (tile_scan_in[2]),
     .scan_out      (tile_scan_out[2]),
@@ -254,7 +254,7 @@ module vsw_top
 
   vsw_tile u_tile3 (
     .clk           (clk),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_first_n),
     .scan_en       (scan_en),
     .scan_in       (tile_scan_in[3]),
     .scan_out      (tile_scan_out[3]),
@@ -277,7 +277,7 @@ module vsw_top
 
   vsw_tile u_tile4 (
     .clk           (clk),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_first_n),
     .scan_en       (scan_en),
     .scan_in       (tile_scan_in[4]),
     .scan_out      (tile_scan_out[4]),
@@ -300,7 +300,7 @@ module vsw_top
 
   vsw_tile u_tile5 (
     .clk           (clk),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_first_n),
     .scan_en       (scan_en),
     .scan_in       (tile_scan_in[5]),
     .scan_out      (tile_scan_out[5]),
@@ -323,7 +323,7 @@ module vsw_top
 
   vsw_tile u_tile6 (
     .clk           (clk),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_first_n),
     .scan_en       (scan_en),
     .scan_in       (tile_scan_in[6]),
     .scan_out      (tile_scan_out[6]),
@@ -346,7 +346,7 @@ module vsw_top
 
   vsw_tile u_tile7 (
     .clk           (clk),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_first_n),
     .scan_en       (scan_en),
     .scan_in       (tile_scan_in[7]),
     .scan_out      (tile_scan_out[7]),
@@ -568,7 +568,6 @@ module vsw_top
 
   vsw_axi_wr u_axi_wr (
     .clk                    (clk),
-    .rst_first_n            (rst_first_n),
     .rst_core_n             (rst_core_n),
     .core_out_of_reset      (core_out_of_reset),
     .scan_en                (scan_en),

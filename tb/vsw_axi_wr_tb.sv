@@ -34,7 +34,6 @@ module vsw_axi_wr_tb;
   logic                 rst_n             = 1'b0;
   logic                 rst_first_n       = 1'b0;
   logic                 rst_core_n        = 1'b0;
-  logic                 rst_third_n       = 1'b0;
   logic                 core_out_of_reset;
 
   logic                 line_valid        = 1'b0;
@@ -75,14 +74,12 @@ module vsw_axi_wr_tb;
   always @(posedge clk) begin
     rst_first_n <= rst_n;
     rst_core_n  <= rst_first_n;
-    rst_third_n <= rst_core_n;
   end
 
-  assign core_out_of_reset = rst_first_n & rst_core_n & rst_third_n;
+  assign core_out_of_reset = rst_first_n & rst_core_n;
 
   vsw_axi_wr dut (
     .clk               (clk),
-    .rst_first_n       (rst_first_n),
     .rst_core_n        (rst_core_n),
     .core_out_of_reset (core_out_of_reset),
     .scan_en           (1'b0),
