@@ -181,7 +181,7 @@ specification, section 10, states in full.
 1. ``rst_n`` changes only within its budget after a ``clk`` edge, and
    ``cfg_rst_n`` within its budget after a ``cfg_clk`` edge. Each therefore
    comes from a reset synchronizer on its own clock.
-2. One sampled low level resets a domain. The core is out of reset two edges
+2. One sampled low level resets a domain. The core is out of reset one edge
    after ``rst_n`` is sampled high, and the configuration domain one edge after
    ``cfg_rst_n`` is.
 3. The fabric's AXI4 slave port and the setup unit's side of the link are in

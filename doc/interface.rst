@@ -384,13 +384,14 @@ high again.
 |                                                                | edge after e, at the     |
 |                                                                | latest                   |
 +----------------------------------------------------------------+--------------------------+
-| Core out of reset                                              | after e' + 2             |
+| Core out of reset                                              | after e' + 1             |
 +----------------------------------------------------------------+--------------------------+
-| ``m_axi_bready`` high                                          | after e' + 3             |
+| ``m_axi_bready`` high, and ``m_axi_awvalid`` and               | after e' + 2             |
+| ``m_axi_wvalid`` no longer held low                            |                          |
 +----------------------------------------------------------------+--------------------------+
 | AXI4-Lite accepts accesses again                               | at the second            |
 |                                                                | ``cfg_clk`` edge after   |
-|                                                                | e' + 2, at the earliest  |
+|                                                                | e' + 1, at the earliest  |
 +----------------------------------------------------------------+--------------------------+
 | ``prim_ready`` high                                            | only after a START       |
 +----------------------------------------------------------------+--------------------------+
@@ -414,9 +415,9 @@ again.
 +----------------------------------------------------------------+--------------------------+
 | Behaviour                                                      | From                     |
 +================================================================+==========================+
-| Last access accepted, then abandoned                           | at e + 1, at the latest  |
+| Last access accepted, then abandoned                           | at e, at the latest      |
 +----------------------------------------------------------------+--------------------------+
-| ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,     | after e + 1              |
+| ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,     | after e                  |
 | ``s_axil_bvalid`` and ``s_axil_rvalid`` low, accesses in       |                          |
 | flight abandoned without a response                            |                          |
 +----------------------------------------------------------------+--------------------------+

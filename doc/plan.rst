@@ -89,7 +89,7 @@ part of the locked limits. The ports are listed below.
 Port           Dir   Width  Function
 =============  ====  =====  ======================================================
 clk            in    1      Core clock
-rst_n          in    1      Core reset from the second stage of the top's reset
+rst_n          in    1      Core reset from the first stage of the top's reset
                             pipeline, registered once more in the tile
 scan_en        in    1      Scan shift enable, also the clock gates' test enable
 scan_in        in    4      Scan chain inputs
@@ -614,35 +614,40 @@ toggle, so each acts exactly once.
 
 Both resets are synchronous and active low, each on its own clock, and each is
 pipelined to the logic. The core reset passes r1 <= ``rst_n`` and r2 <= r1 in
-the top, and the tile registers r2 once more. A third top stage r3 <= r2
-matches the tile stage, and the core is out of reset when r1, r2 and r3 are all
-high. The stages act as listed below, with e the ``clk`` edge at which
-``rst_n`` is sampled low and e' the edge at which it is sampled high again.
+the top, and each tile registers r1 once more, so the tile's stage and r2
+reset their logic at the same edges. The core is out of reset when r1 and r2
+are both high. ``m_axi_awvalid`` and ``m_axi_wvalid`` are held low while the
+core is not out of reset, so that they load only from an address queue and
+line buffers that r2 has cleared, and ``m_axi_bready`` is loaded with the
+out-of-reset state. The stages act as listed below, with e the ``clk`` edge at
+which ``rst_n`` is sampled low and e' the edge at which it is sampled high
+again.
 
 ==================================================================  ===========
 Action                                                              After edge
 ==================================================================  ===========
 r1 low, core no longer out of reset                                 e
 ``prim_ready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and             e + 1
-``m_axi_bready`` low
-Top logic in reset                                                  e + 2
-Tile logic in reset                                                 e + 3
-r2 high, top logic running from the next edge                       e' + 1
-r3 high, core out of reset                                          e' + 2
-Tile reset stage high, tile logic running from the next edge        e' + 2
-``m_axi_bready`` high                                               e' + 3
+``m_axi_bready`` low, r2 and the tile reset stages low
+Top and tile logic in reset                                         e + 2
+r2 and the tile reset stages high, core out of reset, top and       e' + 1
+tile logic running from the next edge
+``m_axi_bready`` high, ``m_axi_awvalid`` and ``m_axi_wvalid`` no    e' + 2
+longer held low
 ==================================================================  ===========
 
 The configuration reset passes c1 <= ``cfg_rst_n`` and c2 <= c1 in
-``vsw_cfg``. Its stages act as listed below, with e the ``cfg_clk`` edge at
-which ``cfg_rst_n`` is sampled low and e' the edge at which it is sampled high
-again.
+``vsw_cfg``. The AXI4-Lite access phases, the ready flops, ``s_axil_bvalid``
+and ``s_axil_rvalid`` are cleared while ``cfg_rst_n`` or c1 is low, so an
+access whose handshake falls on the ``cfg_clk`` edge e at which ``cfg_rst_n``
+is first sampled low gets no response. The stages act as listed below, with e'
+the edge at which ``cfg_rst_n`` is sampled high again.
 
 ==================================================================  ===========
 Action                                                              After edge
 ==================================================================  ===========
-c1 low                                                              e
-AXI4-Lite ready and valid outputs cleared                           e + 1
+c1 low, AXI4-Lite access phases, ready flops, ``s_axil_bvalid``     e
+and ``s_axil_rvalid`` cleared
 Registers and ``irq`` at their reset values                         e + 2
 c1 and c2 high again                                                e' + 1
 ==================================================================  ===========
