@@ -113,10 +113,13 @@ the cycle after a ``pass_end`` transfer and stays low until the next START, so
 no primitive of the next pass is accepted into the closing one.
 
 ``prim_ready`` is low outside a pass, while the core is in reset, and while the
-flow control holds the link. The block keeps it high while the coded output
-averages under one bit per bin per primitive. At higher densities it falls for
-as long as the slot queues need, and no primitive is lost. A pass that never
-receives ``pass_end`` stays busy until a core reset.
+flow control holds the link. It rises at the third ``clk`` edge after the
+handshake of the START write. The block keeps it high while every bin codes at
+most 192 bits in any 192 consecutive primitives, provided that every burst's
+round trip from the AW handshake to the B handshake is at most 126 cycles and
+``m_axi_awready`` and ``m_axi_wready`` are held high. Under denser coding it
+falls for as long as the slot queues need, and no primitive is lost. A pass
+that never receives ``pass_end`` stays busy until a core reset.
 
 4 AXI4 write master
 ===================
@@ -173,12 +176,14 @@ row last held.
 The AW and W channels run independently, and the W beats follow the order of
 the lines' AW transfers. The beats of a line can be presented before its AW
 transfer, and the write data runs at most three lines ahead of the accepted
-addresses. Every presented transfer is held until its handshake.
+addresses, counted as the lines with a W beat presented less the AW
+handshakes. Every presented transfer is held until its handshake.
 
 At most 64 bursts are open at any time, counted as the specification, section
-7.5, states. Full rate holds for a round trip of up to 126 cycles from the AW
-handshake to the B handshake, with ``m_axi_awready`` high. With a round trip
-of T cycles above 126, the master sends 128 beats every T + 2 cycles.
+7.5, states. Full rate is one W beat in every cycle while lines wait to be
+written. It holds for a round trip of up to 126 cycles from the AW handshake to
+the B handshake, with ``m_axi_awready`` and ``m_axi_wready`` high. With a round
+trip of T cycles above 126, the master sends 128 beats every T + 2 cycles.
 
 The architecture plan's figure of full rate up to a round trip of 128 cycles is
 not met. With the AW and B ports registered it cannot hold together with the
@@ -251,15 +256,20 @@ for one cycle, after it has seen ``s_axil_awvalid`` and ``s_axil_wvalid`` both
 high, so the address and the data are accepted in the same cycle. The response
 follows once the write has taken effect. For a read it raises
 ``s_axil_arready`` for one cycle, then presents ``s_axil_rvalid`` with the data
-until ``s_axil_rready``. The latency is not fixed. A pointer-table access also
-waits for the core's access to the entry, a read-modify-write for a write.
+until ``s_axil_rready``. An access offered to an idle port outside resets is
+accepted within three ``cfg_clk`` cycles. The response valid of a register
+access is high at the first ``cfg_clk`` edge after the handshake, and that of a
+pointer-table access by the fourth edge, because it also waits for the core's
+access to the entry, a read-modify-write for a write.
 
-Only one pointer-table access is in flight at a time. A table read is not
-accepted while a table write holds the window, and a table write is not
-accepted while a table read holds it. When a table write and a table read
-become ready in the same cycle, the write is accepted first and the read waits
-until the core has finished the write's table access. Other accesses are not
-held back.
+Only one pointer-table access is in flight at a time. A table access holds the
+window from the cycle in which its ready is high until its response valid
+rises, which follows the core's table access, and not until its response
+handshake. A table read is not accepted while a table write holds the window,
+and a table write is not accepted while a table read holds it. When a table
+write and a table read become ready in the same cycle, the write is accepted
+first and the read waits until the core has finished the write's table access.
+Other accesses are not held back.
 
 The address is decoded on bits 11:2, and bits 1:0 are ignored. Write strobes
 are honoured byte by byte. A read accepted after a write's response sees the
@@ -304,8 +314,9 @@ COMMAND     2       CLEAR_ERROR  0      Write 1 to clear ERROR
 STATUS      0       BUSY         0      A pass is running or a START is pending
                                         (accepted but not yet taken up by the
                                         core)
-STATUS      1       DONE         0      Set when a pass completes, until CLEAR_DONE
-                                        or START
+STATUS      1       DONE         0      Set when a pass completes (specification,
+                                        section 8, step 8), until CLEAR_DONE or
+                                        START
 STATUS      2       ERROR        0      Set by an AXI4 error response, until
                                         CLEAR_ERROR
 PRIM_COUNT  31:0    count        0      Primitives accepted since the last START,
@@ -317,6 +328,10 @@ PTR_CTRL    7:0     base[39:32]  none   Base address, upper byte
 PTR_CTRL    31:8    count        none   Lines written from the base (24 bits)
 ==========  ======  ===========  =====  ============================================
 
+A read of PRIM_COUNT or LINE_COUNT includes every counted transfer or B
+handshake made up to the second ``clk`` edge before its AR handshake, and none
+made later.
+
 A command acts when its bit is written as 1 with ``s_axil_wstrb[0]`` set, and
 writing 0 has no effect. START together with CLEAR_DONE acts as START, and
 START together with CLEAR_ERROR does both. The line count in PTR_CTRL advances
@@ -327,9 +342,10 @@ number of lines. A pointer-table write is a read-modify-write of the bin's
 5.4 Error responses
 -------------------
 
-The accesses that complete with SLVERR are listed below. Every other access
-completes with OKAY, including a read of COMMAND, which returns 0, and a write
-whose strobes are all low, which changes nothing.
+The accesses that complete with SLVERR are listed below. The conditions hold
+whatever the write strobes, except where a row names a strobe. Every other
+access completes with OKAY, including a read of COMMAND, which returns 0, and a
+write whose strobes are all low, which changes nothing.
 
 +------------------------+----------------------------------+--------------------------+
 | Access                 | Condition                        | Effect                   |
@@ -347,9 +363,9 @@ whose strobes are all low, which changes nothing.
 | Read or write of       | BUSY is set                      | None, read data 0        |
 | PTR_BASE or PTR_CTRL   |                                  |                          |
 +------------------------+----------------------------------+--------------------------+
-| Read or write of       | The core is in reset, or enters  | Read data 0. A write may |
-| PTR_BASE or PTR_CTRL   | reset while the access is in     | or may not have changed  |
-|                        | flight                           | the entry.               |
+| Read or write of       | The core is in reset, or enters  | Read data 0. A write     |
+| PTR_BASE or PTR_CTRL   | reset while the access is in     | leaves the entry at its  |
+|                        | flight                           | old or its new value.    |
 +------------------------+----------------------------------+--------------------------+
 
 6 Interrupt
@@ -398,8 +414,9 @@ high again.
 
 Every AXI4-Lite access accepted before the core is out of reset completes with
 a response. A register access acts on the configuration domain as usual, but a
-command that reaches the core at or after e is discarded, and a pointer-table
-access that has not finished by e ends as section 5.4 states. An access offered
+command that reaches the core at or after e is discarded, and its write
+completes with the response that section 5.4 gives. A pointer-table access
+that has not finished by e ends as section 5.4 states. An access offered
 later is held by the master and accepted after the reset. The core reset clears
 STATUS, PRIM_COUNT and LINE_COUNT, and it leaves CONFIG, the pointer table and
 the configuration domain as they were.
@@ -430,7 +447,7 @@ again.
 A configuration reset does not touch the primitive link or the write master. A
 running pass goes on with its latched bin size, and STATUS and the counters
 keep their values, so DONE can be read after the reset. A pointer-table write
-that the reset abandons may or may not have changed the entry.
+that the reset abandons leaves the entry at its old or its new value.
 
 7.3 Known outputs
 -----------------

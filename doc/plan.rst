@@ -13,9 +13,11 @@ binning keeps pace with the geometry front end's 1.1 G primitives/s. The block
 is built in ASAP7 as a top level that holds eight copies of one hardened tile
 and five SRAMs.
 
-The block sustains one primitive per cycle while the coded output averages
-under one bit per bin per primitive. Above that density the link is throttled
-and no data is lost.
+The block sustains one primitive per cycle while every bin codes at most 192
+bits in any 192 consecutive primitives, with a round trip of at most 126 cycles
+from the AW handshake to the B handshake and AWREADY and WREADY held high by
+the fabric (section 6.2). Denser coding throttles the link, and no data is
+lost.
 
 1.1 Data flow
 -------------
@@ -550,13 +552,16 @@ Step  Action
       in the pass is marked for drain, and its line is written under the write
       strobes of section 7.4.
 8     When every line has been written and every B response has returned, DONE
-      is set, BUSY clears and ``irq`` rises if IRQ_EN is set. The link stays
-      closed until the next START.
+      is set and BUSY clears at the same clk edge, and ``irq`` rises if IRQ_EN
+      is set. That edge is the third clk edge after the later of the pass's
+      last B handshake and the edge that starts the final sweep. The link
+      stays closed until the next START.
 ====  ==========================================================================
 
 An error response sets the sticky ERROR bit and does not stop the pass
 (interface specification, section 4.4). A pass whose first transfer is
-``pass_end`` writes nothing and ends with DONE.
+``pass_end`` writes nothing and sets DONE at most 23 cycles after that
+transfer.
 
 9 Pipeline and latency
 ======================
