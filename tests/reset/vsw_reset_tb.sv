@@ -161,12 +161,13 @@ module vsw_reset_tb;
 
   // The clk edge after which each output is cleared, counting the edge that
   // first samples a reset low as edge 1. The AXI4-Lite outputs are cleared
-  // after the second cfg_clk edge (clk edge 3), irq after the third.
+  // after the first cfg_clk edge (clk edge 1), irq after the third (clk
+  // edge 5).
   function automatic int cleared_after(input int index);
     if (index <= 3) begin
       return 2;
     end else if (index <= 8) begin
-      return 3;
+      return 1;
     end
     return 5;
   endfunction
