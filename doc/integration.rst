@@ -247,8 +247,8 @@ A chip wire whose delay exceeds its budget, or a load above the table's, must
 be timed against the views (section 10.2). Most ports are registered at the
 pin. The exceptions pass through a few gates first and are listed in the
 interface specification, section 1.1 (``prim_valid``, ``prim_data[207]``,
-``m_axi_awready``, ``m_axi_wready``, ``m_axi_bvalid``, ``s_axil_bready`` and
-``s_axil_rready``).
+``m_axi_awready``, ``m_axi_wready``, ``m_axi_bvalid``, ``s_axil_bready``,
+``s_axil_rready`` and ``cfg_rst_n``).
 
 In the functional mode ``scan_en`` is held at 0. Each scan input then reaches
 only the deselected scan input of the first flop of its chain, so its setup

@@ -64,8 +64,11 @@ gates first.
 
 The AXI4-Lite inputs are captured in port flops, except ``s_axil_bready`` and
 ``s_axil_rready``, which drop the response valid directly so that a response is
-never shown for a cycle after its handshake. The AXI4-Lite outputs and ``irq``
-are flops.
+never shown for a cycle after its handshake. ``cfg_rst_n`` reaches the first
+stage of its reset pipeline and also clears the AXI4-Lite access state, ready
+flops and response valids directly, so that an access whose handshake falls on
+the edge at which it is first sampled low gets no response (section 7.2). The
+AXI4-Lite outputs and ``irq`` are flops.
 
 2 Core clock and reset
 ======================
