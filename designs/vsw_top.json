@@ -72,7 +72,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=registers",
-      "+test=back_to_back"
+      "+test=back_to_back",
+      "+test=reset_pulse +case=cfg_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -151,9 +151,17 @@ module vsw_tb;
     .scan_out       (scan_out)
   );
 
+  // After a reset of one edge the fabric leaves reset one edge later than the design. The write
+  // valids can rise at the reset edge itself, or hold their power-up state, and they fall only
+  // after e + 1, which a fabric already out of reset would take for a withdrawn valid.
+  bit   fabric_hold = 0;
+  logic fabric_rst_n;
+
+  assign fabric_rst_n = rst_n && !fabric_hold;
+
   vsw_tb_axi_mem u_fabric (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (fabric_rst_n),
     .m_axi_awid    (m_axi_awid),
     .m_axi_awaddr  (m_axi_awaddr),
     .m_axi_awlen   (m_axi_awlen),
@@ -244,6 +252,7 @@ module vsw_tb;
   // ==========================================================================
 
   string test_name = "";
+  string case_name = "";
   string case_dir  = "";
   string case_files [3] = '{"meta.hex", "prims.hex", "lines.hex"};
 
@@ -286,7 +295,7 @@ module vsw_tb;
     logic [7:0] file_pass;
     logic [7:0] file_bin;
 
-    case_dir = {"tests/cases/", test_name, "/"};
+    case_dir = {"tests/cases/", case_name, "/"};
     foreach (meta_mem[i]) begin
       meta_mem[i] = '0;
     end
@@ -318,7 +327,7 @@ module vsw_tb;
     pass_count  = int'(meta_mem[2]);
     if (entry_count < 1 || entry_count > MAX_ENTRIES || line_total > MAX_LINES || pass_count < 1 ||
         pass_count > MAX_PASSES) begin
-      fail($sformatf("case %s: meta.hex out of range (%0d transfers, %0d lines, %0d passes)", test_name,
+      fail($sformatf("case %s: meta.hex out of range (%0d transfers, %0d lines, %0d passes)", case_name,
                      entry_count, line_total, pass_count));
       $finish;
     end
@@ -332,7 +341,7 @@ module vsw_tb;
     pass_first[0] = 0;
     for (int e = 0; e < entry_count; e++) begin
       if (pass >= pass_count) begin
-        fail($sformatf("case %s: prims.hex holds more passes than meta.hex states", test_name));
+        fail($sformatf("case %s: prims.hex holds more passes than meta.hex states", case_name));
         $finish;
       end
       entry_pass[e] = pass;
@@ -345,13 +354,13 @@ module vsw_tb;
       end
     end
     if (pass != pass_count || !prim_mem[entry_count - 1][207]) begin
-      fail($sformatf("case %s: prims.hex holds %0d complete passes, meta.hex states %0d", test_name, pass,
+      fail($sformatf("case %s: prims.hex holds %0d complete passes, meta.hex states %0d", case_name, pass,
                      pass_count));
       $finish;
     end
     for (int p = 0; p < pass_count; p++) begin
       if (pass_prims[p] != int'(meta_mem[4 + p])) begin
-        fail($sformatf("case %s: pass %0d holds %0d primitives, meta.hex states %0d", test_name, p,
+        fail($sformatf("case %s: pass %0d holds %0d primitives, meta.hex states %0d", case_name, p,
                        pass_prims[p], meta_mem[4 + p]));
       end
       pass_bin_size[p]  = int'(meta_mem[4 + pass_count + p][1:0]);
@@ -371,19 +380,19 @@ module vsw_tb;
       pass      = int'(file_pass);
       bin       = int'(file_bin);
       if (pass >= pass_count || bin >= NUM_BINS || line >= LINES_PER_BIN) begin
-        fail($sformatf("case %s: lines.hex entry %0d (pass %0d bin %0d line %0d) out of range", test_name, i,
+        fail($sformatf("case %s: lines.hex entry %0d (pass %0d bin %0d line %0d) out of range", case_name, i,
                        pass, bin, line));
         $finish;
       end
       if (pass != last_pass || bin != last_bin) begin
         if (pass < last_pass || (pass == last_pass && bin <= last_bin) || line != 0) begin
-          fail($sformatf("case %s: lines.hex entry %0d out of order (pass %0d bin %0d line %0d)", test_name, i,
+          fail($sformatf("case %s: lines.hex entry %0d out of order (pass %0d bin %0d line %0d)", case_name, i,
                          pass, bin, line));
           $finish;
         end
         expect_first[pass][bin] = i;
       end else if (line != last_line + 1) begin
-        fail($sformatf("case %s: lines.hex entry %0d out of order (pass %0d bin %0d line %0d)", test_name, i,
+        fail($sformatf("case %s: lines.hex entry %0d out of order (pass %0d bin %0d line %0d)", case_name, i,
                        pass, bin, line));
         $finish;
       end
@@ -396,11 +405,11 @@ module vsw_tb;
 
     for (int p = 0; p < pass_count; p++) begin
       if (pass_lines[p] != int'(meta_mem[4 + 2 * pass_count + p])) begin
-        fail($sformatf("case %s: pass %0d has %0d lines in lines.hex, meta.hex states %0d", test_name, p,
+        fail($sformatf("case %s: pass %0d has %0d lines in lines.hex, meta.hex states %0d", case_name, p,
                        pass_lines[p], meta_mem[4 + 2 * pass_count + p]));
       end
     end
-    $display("bench: case %s, %0d transfers, %0d passes, %0d expected lines", test_name, entry_count, pass_count,
+    $display("bench: case %s, %0d transfers, %0d passes, %0d expected lines", case_name, entry_count, pass_count,
              line_total);
   endtask
 
@@ -540,12 +549,40 @@ module vsw_tb;
     end
   end
 
+  // After a core reset the write channels stay idle until a START, from the second edge on
+  longint write_closed_from     = NEVER;
+  longint write_closed_reset    = 0;
+  bit     write_closed_reported = 0;
+  bit     write_valids_sampled  = 0;
+  longint first_write_cycle     = NEVER;
+  longint write_lead            = NEVER;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_closed_from     = cycle + 2;
+      write_closed_reset    = cycle;
+      write_closed_reported = 0;
+    end
+    if (cycle >= write_closed_from && (m_axi_awvalid || m_axi_wvalid) && !write_closed_reported) begin
+      fail($sformatf("m_axi_awvalid %b (address 0x%010h) m_axi_wvalid %b (wlast %b) at edge e + %0d of the core reset sampled at cycle %0d, with no START since",
+                     m_axi_awvalid, m_axi_awaddr, m_axi_wvalid, m_axi_wlast, cycle - write_closed_reset,
+                     write_closed_reset));
+      write_closed_reported = 1;
+    end
+    if ((m_axi_awvalid || m_axi_wvalid) && pass_start_cycle != NEVER && first_write_cycle == NEVER) begin
+      first_write_cycle = cycle;
+      write_lead        = cycle - pass_start_cycle;
+    end
+    write_valids_sampled = m_axi_awvalid || m_axi_wvalid;
+  end
+
   // ==========================================================================
   // AXI4-Lite slave monitor
   // ==========================================================================
 
   bit          lite_write_open = 0;
   bit          lite_read_open  = 0;
+  bit          lite_reset_seen = 0;
   bit          lite_b_waiting  = 0;
   bit          lite_r_waiting  = 0;
   logic [1:0]  lite_b_saved    = '0;
@@ -562,6 +599,11 @@ module vsw_tb;
       fail($sformatf("AXI4-Lite outputs active during cfg reset: awready %b wready %b arready %b bvalid %b rvalid %b",
                      s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
     end
+    if (lite_reset_seen && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)) begin
+      fail($sformatf("AXI4-Lite outputs in the cfg_clk cycle after an edge that sampled cfg_rst_n low: awready %b wready %b arready %b bvalid %b rvalid %b",
+                     s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+    end
+    lite_reset_seen = !cfg_rst_n;
     if (cfg_reset_cycles >= 5 && irq) begin
       fail("irq high during cfg reset");
     end
@@ -657,7 +699,9 @@ module vsw_tb;
       if (address_done && data_done) begin
         lite_write_open = 1;
         if (address == REG_COMMAND && strobe[0] && data[0] && pass_start_cycle == NEVER) begin
-          pass_start_cycle = cycle;
+          pass_start_cycle  = cycle;
+          first_write_cycle = NEVER;
+          write_closed_from = NEVER;
         end
       end
       waited++;
@@ -1413,6 +1457,46 @@ module vsw_tb;
     error_mark         = u_fabric.error_responses;
   endtask
 
+  // Both resets are low from power-up and sampled low at the first clk edge only, which is also
+  // the first cfg_clk edge. The design's assertions are held off until the core reset has
+  // reached every stage.
+  task automatic reset_power_on();
+    rst_n       = 1'b0;
+    cfg_rst_n   = 1'b0;
+    fabric_hold = 1;
+    @(negedge clk);
+    rst_n      = 1'b1;
+    cfg_rst_n  = 1'b1;
+    link_from  = cycle + 1;
+    lite_phase = 0;
+    @(negedge clk);
+    fabric_hold = 0;
+    @(negedge clk);
+    $asserton;
+    read_check(REG_ID, ID_VALUE, OKAY, "ID right after the power-on reset");
+  endtask
+
+  // rst_n is sampled low at the next clk edge alone. The link is withdrawn at once, so that
+  // prim_valid is low at that edge and the next.
+  task automatic core_pulse(input int restart_entry);
+    rst_n       = 1'b0;
+    fabric_hold = 1;
+    link_until  = cycle;
+    prim_valid  = 1'b0;
+    u_fabric.hold_second_beat = 0;
+    u_fabric.window_open      = 0;
+    open_pass(-1);
+    @(negedge clk);
+    rst_n              = 1'b1;
+    link_restart_entry = restart_entry;
+    link_restart       = 1;
+    link_until         = NEVER;
+    link_from          = cycle + 1;
+    error_mark         = u_fabric.error_responses;
+    @(negedge clk);
+    fabric_hold = 0;
+  endtask
+
   task automatic cfg_reset(input int hold);
     while (cfg_clk != 1'b0) begin
       @(negedge clk);
@@ -1538,7 +1622,7 @@ module vsw_tb;
 
     fabric_profile(100, 70, 0, 0, 20, 40, 0);
     if (reset_pass != 0) begin
-      fail($sformatf("case %s: the reset must cut pass 0, meta.hex names pass %0d", test_name, reset_pass));
+      fail($sformatf("case %s: the reset must cut pass 0, meta.hex names pass %0d", case_name, reset_pass));
     end
     last = pass_count - 1;
 
@@ -1602,6 +1686,106 @@ module vsw_tb;
     plain_pass(last, 1, 0, 1);
   endtask
 
+  // One-cycle core resets cut the case's pass before its first line reaches the write channels,
+  // while lines are written and after pass_end. Each edge is chosen with both write valids low
+  // in the two cycles before it, and a full pass on a new table follows each cut.
+  localparam int CUT_EARLY = 0;
+  localparam int CUT_LINES = 1;
+  localparam int CUT_DRAIN = 2;
+
+  task automatic cut_pass(input int pass, input int region, input int kind);
+    longint limit;
+    longint earliest;
+    longint latest;
+    longint target;
+    int     bursts_mark;
+    bit     found;
+    string  what;
+
+    // Responses lag for the cut after pass_end, so that the write master holds its limit of open
+    // bursts and both write valids are low while the tiles still flush their last words
+    program_table(region, pass);
+    write_config(config_word(pass_bin_size[pass], 0));
+    if (kind == CUT_DRAIN) begin
+      fabric_profile(100, 100, 0, 0, 300, 320, 0);
+    end
+    bursts_mark = u_fabric.bursts;
+    start_pass(pass, CMD_START);
+    limit = cycle + longint'(DONE_TIMEOUT);
+    found = 0;
+
+    // Cut point
+    case (kind)
+      CUT_EARLY: begin
+        what     = "before the first line";
+        earliest = pass_start_cycle + 20;
+        latest   = pass_start_cycle + 60;
+        target   = (write_lead - 2 < 60) ? pass_start_cycle + write_lead - 2 : latest;
+        if (target < earliest) begin
+          fail($sformatf("the first write valid rose %0d cycles after START, too early for a cut 20 cycles after it",
+                         write_lead));
+        end
+        while (cycle < target) begin
+          @(negedge clk);
+        end
+        found = first_write_cycle == NEVER && !write_valids_sampled && !m_axi_awvalid && !m_axi_wvalid;
+      end
+      CUT_LINES: begin
+        what     = "while lines are written";
+        earliest = pass_start_cycle + 150;
+        latest   = pass_start_cycle + 300;
+        while (cycle < earliest) begin
+          @(negedge clk);
+        end
+        while (!found && cycle <= latest) begin
+          found = u_fabric.bursts > bursts_mark && !write_valids_sampled && !m_axi_awvalid && !m_axi_wvalid;
+          if (!found) begin
+            @(negedge clk);
+          end
+        end
+      end
+      default: begin
+        what = "after pass_end";
+        while (!pass_end_taken && cycle < limit) begin
+          @(negedge clk);
+        end
+        while (!found && cycle < limit) begin
+          found = !write_valids_sampled && !m_axi_awvalid && !m_axi_wvalid;
+          if (!found) begin
+            @(negedge clk);
+          end
+        end
+      end
+    endcase
+    if (!found) begin
+      fail($sformatf("no edge for a one-cycle core reset %s with both write valids low in the two cycles before it",
+                     what));
+      return;
+    end
+
+    // Reset, then a full pass on a new table
+    $display("bench: one-cycle core reset %s at cycle %0d, %0d cycles after START, %0d primitives accepted, %0d bursts",
+             what, cycle, cycle - pass_start_cycle, accepted, u_fabric.bursts - bursts_mark);
+    core_pulse(pass_first[pass]);
+    fabric_profile(100, 100, 0, 0, 16, 48, 0);
+    read_check(REG_STATUS, 32'h0, OKAY, "STATUS right after a one-cycle core reset");
+    read_check(REG_PRIM_COUNT, 32'h0, OKAY, "PRIM_COUNT after a one-cycle core reset");
+    read_check(REG_LINE_COUNT, 32'h0, OKAY, "LINE_COUNT after a one-cycle core reset");
+    repeat (100) @(negedge clk);
+
+    open_pass(pass);
+    plain_pass(pass, region + 1, 0, 1);
+  endtask
+
+  task automatic run_reset_pulse();
+    fabric_profile(100, 100, 0, 0, 16, 48, 0);
+    plain_pass(0, 0, 0, 1);
+    $display("bench: first write valid %0d cycles after START", write_lead);
+    cut_pass(0, 1, CUT_EARLY);
+    cut_pass(0, 3, CUT_LINES);
+    cut_pass(0, 5, CUT_DRAIN);
+  endtask
+
   task automatic run_cfg_reset();
     logic [31:0] status;
     longint      limit;
@@ -1610,7 +1794,7 @@ module vsw_tb;
     fabric_profile(100, 100, 0, 0, 10, 30, 0);
     cut = 0;
     if (reset_pass != 0) begin
-      fail($sformatf("case %s: the reset must cut pass 0, meta.hex names pass %0d", test_name, reset_pass));
+      fail($sformatf("case %s: the reset must cut pass 0, meta.hex names pass %0d", case_name, reset_pass));
     end
     u_fabric.forced_errors = 1;
     program_table(0, cut);
@@ -1645,6 +1829,115 @@ module vsw_tb;
     read_check(REG_PRIM_COUNT, 32'(pass_prims[cut]), OKAY, "PRIM_COUNT 300 cycles after DONE");
     if (irq) begin
       fail("irq high with IRQ_EN at its reset value");
+    end
+
+    // Accesses cut by a configuration reset
+    lite_cut(0, 1, 0);
+    lite_cut(0, 2, 0);
+    lite_cut(1, 1, 0);
+    lite_cut(1, 2, 0);
+    lite_cut(0, 1, 1);
+    lite_cut(1, 1, 1);
+  endtask
+
+  // A CONFIG write or an ID read whose handshake falls on the cfg_clk edge that first samples
+  // cfg_rst_n low, or whose response is shown at that edge with bready or rready low. The
+  // master is reset with cfg_rst_n, so it drops the access at that edge and expects no response.
+  task automatic lite_cut(input bit read, input int hold, input bit shown);
+    string what;
+    string access;
+    string moment;
+    int    waited;
+    bit    ready;
+
+    access = "CONFIG write";
+    moment = "taken at the reset edge";
+    if (read) begin
+      access = "ID read";
+    end
+    if (shown) begin
+      moment = "with its response shown";
+    end
+    what = $sformatf("%s %s, cfg_rst_n low for %0d cycles", access, moment, hold);
+    if (hold == 1) begin
+      what = $sformatf("%s %s, cfg_rst_n low for one cycle", access, moment);
+    end
+    write_config(config_word(2, 0));
+
+    // Access
+    lite_begin();
+    if (read) begin
+      s_axil_araddr  = REG_ID;
+      s_axil_arvalid = 1'b1;
+      s_axil_rready  = !shown;
+    end else begin
+      s_axil_awaddr  = REG_CONFIG;
+      s_axil_wdata   = config_word(3, 0);
+      s_axil_wstrb   = 4'hf;
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid  = 1'b1;
+      s_axil_bready  = !shown;
+    end
+
+    // Ready seen, so the handshake falls on the next cfg_clk edge
+    waited = 0;
+    ready  = 0;
+    while (!ready && waited < LITE_TIMEOUT) begin
+      @(negedge clk);
+      ready = read ? s_axil_arready : (s_axil_awready && s_axil_wready);
+      waited++;
+    end
+    if (!ready) begin
+      fail($sformatf("%s: the access was never accepted", what));
+    end else if (shown) begin
+      @(posedge cfg_clk);
+      lite_write_open = !read;
+      lite_read_open  = read;
+      @(negedge clk);
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid  = 1'b0;
+      s_axil_arvalid = 1'b0;
+      waited = 0;
+      while (!(read ? s_axil_rvalid : s_axil_bvalid) && waited < LITE_TIMEOUT) begin
+        @(negedge clk);
+        waited++;
+      end
+    end
+
+    cfg_rst_n = 1'b0;
+    @(posedge cfg_clk);
+    if (shown && !(read ? s_axil_rvalid : s_axil_bvalid)) begin
+      fail($sformatf("%s: no response shown at the reset edge", what));
+    end
+    if (!shown && !(read ? (s_axil_arvalid && s_axil_arready)
+                         : (s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready))) begin
+      fail($sformatf("%s: the handshake did not fall on the reset edge", what));
+    end
+
+    @(negedge clk);
+    s_axil_awvalid  = 1'b0;
+    s_axil_wvalid   = 1'b0;
+    s_axil_arvalid  = 1'b0;
+    lite_write_open = 0;
+    lite_read_open  = 0;
+    repeat (hold - 1) begin
+      @(posedge cfg_clk);
+      @(negedge clk);
+    end
+    cfg_rst_n     = 1'b1;
+    config_value  = CONFIG_RESET;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    $display("bench: %s", what);
+
+    // First cycle after the reset. A late response to the abandoned access meets no open access
+    // of its kind and is reported by the slave monitor.
+    lite_phase = 0;
+    if (read) begin
+      write_config(config_word(1, 0));
+      read_check(REG_CONFIG, config_value, OKAY, $sformatf("CONFIG after the %s", what));
+    end else begin
+      read_check(REG_CONFIG, CONFIG_RESET, OKAY, $sformatf("CONFIG after the %s", what));
     end
   endtask
 
@@ -1781,8 +2074,15 @@ module vsw_tb;
     // The reset pipeline's own flops start unknown, so the design's
     // assertions are held off until the first reset has been applied
     $assertoff;
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = test_name;
+    end
     load_case();
-    reset_start();
+    if (test_name == "reset_pulse") begin
+      reset_power_on();
+    end else begin
+      reset_start();
+    end
 
     case (test_name)
       "workload":     run_workload();
@@ -1799,6 +2099,7 @@ module vsw_tb;
       "axi_stress":   run_axi_stress();
       "core_reset":   run_core_reset();
       "cfg_reset":    run_cfg_reset();
+      "reset_pulse":  run_reset_pulse();
       "registers":    run_registers();
       "back_to_back": begin
                         fabric_profile(100, 85, 0, 0, 0, 64, 0);
