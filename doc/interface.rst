@@ -393,11 +393,15 @@ high again.
 +----------------------------------------------------------------+--------------------------+
 | Behaviour                                                      | From                     |
 +================================================================+==========================+
-| Last transfer on the link and on the AXI4 channels, lost with  | at e + 1, at the latest  |
-| the pass                                                       |                          |
+| Last AW and W transfers, lost with the pass                    | at e, at the latest      |
 +----------------------------------------------------------------+--------------------------+
-| ``prim_ready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and        | after e + 1              |
-| ``m_axi_bready`` low, open bursts abandoned                    |                          |
+| Last transfer on the link and on the B channel, lost with the  | at e + 1, at the latest  |
+| pass                                                           |                          |
++----------------------------------------------------------------+--------------------------+
+| ``m_axi_awvalid`` and ``m_axi_wvalid`` low, open bursts        | after e                  |
+| abandoned                                                      |                          |
++----------------------------------------------------------------+--------------------------+
+| ``prim_ready`` and ``m_axi_bready`` low                        | after e + 1              |
 +----------------------------------------------------------------+--------------------------+
 | Last AXI4-Lite access accepted before the core is out of reset | at the first ``cfg_clk`` |
 |                                                                | edge after e, at the     |
@@ -579,10 +583,9 @@ The block relies on the following integration rules.
    again after a core reset that interrupted a pass. A line count never wraps:
    the count plus the lines of every pass that continues from the entry stays at
    or below 0xFFFFFF, and every line address stays below 2^40.
-9. ``rst_n`` is held low for at least two cycles while ``m_axi_awvalid`` or
-   ``m_axi_wvalid`` is high. The write valids fall only after e + 1, so a fabric
-   reset for one cycle with ``rst_n`` would leave reset while a valid is still
-   presented. A single low cycle is allowed while both write valids are low.
+9. ``rst_n`` can be low for a single cycle in any state. The write valids fall
+   after the edge e that first samples it low, so a fabric reset together with
+   ``rst_n`` finds no valid presented when it leaves reset.
 10. A primitive offered at edge e + 1 of a core reset is accepted and lost with
     the pass, since ``prim_ready`` falls only after e + 1. The setup unit, in
     the core reset domain, offers none then.
