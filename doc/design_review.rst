@@ -49,11 +49,12 @@ allows, and the Fix column gives the figures at that size where they differ.
 |        | before the slots make W 12.          |           | slots.                         |                        |
 +--------+--------------------------------------+-----------+--------------------------------+------------------------+
 | DR-6   | A core reset after the first beat of | serious   | rst_n clears the write valids  | core_reset,            |
-|        | a burst left the fabric waiting for  |           | at its first low edge and they | reset_pulse            |
-|        | WLAST, so later beats landed in the  |           | stay low until the core is out |                        |
-|        | wrong line, and the pipelined reset  |           | of reset, a core reset abandons|                        |
-|        | kept AWVALID and WVALID high into    |           | open bursts, and the fabric's  |                        |
-|        | reset.                               |           | port is reset with rst_n.      |                        |
+|        | a burst left the fabric waiting for  |           | at its first low edge, and     | reset_pulse            |
+|        | WLAST, so later beats landed in the  |           | they stay low until the core   |                        |
+|        | wrong line, and the pipelined reset  |           | is out of reset. A core reset  |                        |
+|        | kept AWVALID and WVALID high into    |           | abandons open bursts, and the  |                        |
+|        | reset.                               |           | fabric's port is reset with    |                        |
+|        |                                      |           | rst_n.                         |                        |
 +--------+--------------------------------------+-----------+--------------------------------+------------------------+
 | DR-7   | The top's slot status is several     | moderate  | pass_end waits W cycles after  | pass_end               |
 |        | cycles old, so a pass_end right      |           | the last accepted primitive    |                        |
