@@ -151,9 +151,17 @@ module vsw_tb;
     .scan_out       (scan_out)
   );
 
+  // After a reset of one edge the fabric leaves reset one edge later than the design. The write
+  // valids can rise at the reset edge itself, or hold their power-up state, and they fall only
+  // after e + 1, which a fabric already out of reset would take for a withdrawn valid.
+  bit   fabric_hold = 0;
+  logic fabric_rst_n;
+
+  assign fabric_rst_n = rst_n && !fabric_hold;
+
   vsw_tb_axi_mem u_fabric (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (fabric_rst_n),
     .m_axi_awid    (m_axi_awid),
     .m_axi_awaddr  (m_axi_awaddr),
     .m_axi_awlen   (m_axi_awlen),
@@ -1455,12 +1463,14 @@ module vsw_tb;
   task automatic reset_power_on();
     rst_n       = 1'b0;
     cfg_rst_n   = 1'b0;
+    fabric_hold = 1;
     @(negedge clk);
     rst_n      = 1'b1;
     cfg_rst_n  = 1'b1;
     link_from  = cycle + 1;
     lite_phase = 0;
     @(negedge clk);
+    fabric_hold = 0;
     @(negedge clk);
     $asserton;
     read_check(REG_ID, ID_VALUE, OKAY, "ID right after the power-on reset");
@@ -1470,6 +1480,7 @@ module vsw_tb;
   // prim_valid is low at that edge and the next.
   task automatic core_pulse(input int restart_entry);
     rst_n       = 1'b0;
+    fabric_hold = 1;
     link_until  = cycle;
     prim_valid  = 1'b0;
     u_fabric.hold_second_beat = 0;
@@ -1483,6 +1494,7 @@ module vsw_tb;
     link_from          = cycle + 1;
     error_mark         = u_fabric.error_responses;
     @(negedge clk);
+    fabric_hold = 0;
   endtask
 
   task automatic cfg_reset(input int hold);
