@@ -6,7 +6,6 @@ module vsw_axi_wr
   import vsw_pkg::*;
 (
   input  logic                 clk,
-  input  logic                 rst_n,
   input  logic                 rst_core_n,
   input  logic                 core_out_of_reset,
   input  logic                 scan_en,
@@ -170,12 +169,11 @@ module vsw_axi_wr
     end
   end
 
-  // The write valids are cleared from the edge at which rst_n is first
-  // sampled low, so that a fabric reset with it sees no valid afterwards, and
-  // stay low until the core is out of reset, so that they load only from the
-  // buffers, beat index and address queue as the second stage has cleared them.
+  // The write valids are low from the first reset stage until the core is
+  // out of reset, so that they load only from the buffers, beat index and
+  // address queue as the second stage has cleared them.
   always_ff @(posedge clk) begin
-    if (!rst_n || !core_out_of_reset) begin
+    if (!core_out_of_reset) begin
       m_axi_wvalid <= 1'b0;
     end else if (w_advance) begin
       m_axi_wvalid <= beat_ready;
@@ -338,7 +336,7 @@ module vsw_axi_wr
   assign m_axi_awaddr = {awaddr_q, 5'd0};
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !core_out_of_reset) begin
+    if (!core_out_of_reset) begin
       m_axi_awvalid <= 1'b0;
     end else if (aw_advance) begin
       m_axi_awvalid <= address_ready;

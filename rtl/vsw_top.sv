@@ -568,7 +568,6 @@ module vsw_top
 
   vsw_axi_wr u_axi_wr (
     .clk                    (clk),
-    .rst_n                  (rst_n),
     .rst_core_n             (rst_core_n),
     .core_out_of_reset      (core_out_of_reset),
     .scan_en                (scan_en),

@@ -80,7 +80,6 @@ module vsw_axi_wr_tb;
 
   vsw_axi_wr dut (
     .clk               (clk),
-    .rst_n             (rst_n),
     .rst_core_n        (rst_core_n),
     .core_out_of_reset (core_out_of_reset),
     .scan_en           (1'b0),

@@ -160,14 +160,11 @@ module vsw_reset_tb;
   endfunction
 
   // The clk edge after which each output is cleared, counting the edge that
-  // first samples a reset low as edge 1. The write valids are cleared after
-  // edge 1, prim_ready and m_axi_bready after edge 2, the AXI4-Lite outputs
-  // after the first cfg_clk edge (clk edge 1) and irq after the third (clk
+  // first samples a reset low as edge 1. The AXI4-Lite outputs are cleared
+  // after the first cfg_clk edge (clk edge 1), irq after the third (clk
   // edge 5).
   function automatic int cleared_after(input int index);
-    if (index == 1 || index == 2) begin
-      return 1;
-    end else if (index <= 3) begin
+    if (index <= 3) begin
       return 2;
     end else if (index <= 8) begin
       return 1;
