@@ -48,13 +48,12 @@ allows, and the Fix column gives the figures at that size where they differ.
 |        | and two spare latency stages placed  |           | spare cycles go after the      | in every run           |
 |        | before the slots make W 12.          |           | slots.                         |                        |
 +--------+--------------------------------------+-----------+--------------------------------+------------------------+
-| DR-6   | A core reset after the first beat of | serious   | rst_n clears the write valids  | core_reset,            |
-|        | a burst left the fabric waiting for  |           | at its first low edge, and     | reset_pulse            |
-|        | WLAST, so later beats landed in the  |           | they stay low until the core   |                        |
-|        | wrong line, and the pipelined reset  |           | is out of reset. A core reset  |                        |
-|        | kept AWVALID and WVALID high into    |           | abandons open bursts, and the  |                        |
-|        | reset.                               |           | fabric's port is reset with    |                        |
-|        |                                      |           | rst_n.                         |                        |
+| DR-6   | A core reset after the first beat of | serious   | The first reset stage clears   | core_reset             |
+|        | a burst left the fabric waiting for  |           | every port valid flop, a core  |                        |
+|        | WLAST, so later beats landed in the  |           | reset abandons open bursts,    |                        |
+|        | wrong line, and the pipelined reset  |           | and the fabric's port is reset |                        |
+|        | kept AWVALID and WVALID high into    |           | with rst_n.                    |                        |
+|        | reset.                               |           |                                |                        |
 +--------+--------------------------------------+-----------+--------------------------------+------------------------+
 | DR-7   | The top's slot status is several     | moderate  | pass_end waits W cycles after  | pass_end               |
 |        | cycles old, so a pass_end right      |           | the last accepted primitive    |                        |

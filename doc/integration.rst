@@ -188,8 +188,9 @@ specification, section 10, states in full.
    the core reset domain and are reset with ``rst_n``. The AXI4-Lite master is
    reset with ``cfg_rst_n``, because a configuration reset abandons an access in
    flight without a response.
-4. ``rst_n`` can be low for a single cycle in any state, since the write
-   valids fall after the edge that first samples it low.
+4. The fabric's AXI4 slave port stays in reset through edge e + 1 of a core
+   reset, e being the first edge that samples ``rst_n`` low. With ``rst_n``
+   low for two cycles or more, resetting the fabric with ``rst_n`` meets this.
 5. No order between the two resets is required. Either can be asserted alone,
    or both together. The outputs that the interface specification, section
    7.3, lists are known only once both resets have acted, so the chip ignores

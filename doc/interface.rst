@@ -393,15 +393,11 @@ high again.
 +----------------------------------------------------------------+--------------------------+
 | Behaviour                                                      | From                     |
 +================================================================+==========================+
-| Last AW and W transfers, lost with the pass                    | at e, at the latest      |
+| Last transfer on the link and on the AXI4 channels, lost with  | at e + 1, at the latest  |
+| the pass                                                       |                          |
 +----------------------------------------------------------------+--------------------------+
-| Last transfer on the link and on the B channel, lost with the  | at e + 1, at the latest  |
-| pass                                                           |                          |
-+----------------------------------------------------------------+--------------------------+
-| ``m_axi_awvalid`` and ``m_axi_wvalid`` low, open bursts        | after e                  |
-| abandoned                                                      |                          |
-+----------------------------------------------------------------+--------------------------+
-| ``prim_ready`` and ``m_axi_bready`` low                        | after e + 1              |
+| ``prim_ready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and        | after e + 1              |
+| ``m_axi_bready`` low, open bursts abandoned                    |                          |
 +----------------------------------------------------------------+--------------------------+
 | Last AXI4-Lite access accepted before the core is out of reset | at the first ``cfg_clk`` |
 |                                                                | edge after e, at the     |
@@ -583,9 +579,11 @@ The block relies on the following integration rules.
    again after a core reset that interrupted a pass. A line count never wraps:
    the count plus the lines of every pass that continues from the entry stays at
    or below 0xFFFFFF, and every line address stays below 2^40.
-9. ``rst_n`` can be low for a single cycle in any state. The write valids fall
-   after the edge e that first samples it low, so a fabric reset together with
-   ``rst_n`` finds no valid presented when it leaves reset.
+9. The fabric's AXI4 slave port stays in reset through edge e + 1 of a core
+   reset. A write valid can rise at e itself and falls only after e + 1, so a
+   fabric that left reset after a single low cycle of ``rst_n`` could see a
+   valid withdrawn without a handshake. With ``rst_n`` low for two cycles or
+   more, resetting the fabric with ``rst_n`` meets this rule.
 10. A primitive offered at edge e + 1 of a core reset is accepted and lost with
     the pass, since ``prim_ready`` falls only after e + 1. The setup unit, in
     the core reset domain, offers none then.

@@ -621,21 +621,19 @@ Both resets are synchronous and active low, each on its own clock, and each is
 pipelined to the logic. The core reset passes r1 <= ``rst_n`` and r2 <= r1 in
 the top, and each tile registers r1 once more, so the tile's stage and r2
 reset their logic at the same edges. The core is out of reset when r1 and r2
-are both high. ``m_axi_awvalid`` and ``m_axi_wvalid`` are cleared while
-``rst_n`` itself is low, so that a fabric reset with it sees no valid
-afterwards, and are held low while the core is not out of reset, so that they
-load only from an address queue and line buffers that r2 has cleared.
-``m_axi_bready`` is loaded with the out-of-reset state. The stages act as listed below, with e the ``clk`` edge at
+are both high. ``m_axi_awvalid`` and ``m_axi_wvalid`` are held low while the
+core is not out of reset, so that they load only from an address queue and
+line buffers that r2 has cleared, and ``m_axi_bready`` is loaded with the
+out-of-reset state. The stages act as listed below, with e the ``clk`` edge at
 which ``rst_n`` is sampled low and e' the edge at which it is sampled high
 again.
 
 ==================================================================  ===========
 Action                                                              After edge
 ==================================================================  ===========
-r1 low, core no longer out of reset, ``m_axi_awvalid`` and          e
-``m_axi_wvalid`` low
-``prim_ready`` and ``m_axi_bready`` low, r2 and the tile reset      e + 1
-stages low
+r1 low, core no longer out of reset                                 e
+``prim_ready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and             e + 1
+``m_axi_bready`` low, r2 and the tile reset stages low
 Top and tile logic in reset                                         e + 2
 r2 and the tile reset stages high, core out of reset, top and       e' + 1
 tile logic running from the next edge
@@ -1250,8 +1248,8 @@ cfg_reset      ``cfg_rst_n`` alone in mid-pass, the pass completing exactly with
 reset_pulse    Both resets low for one sampled edge from power-up, then
                ``rst_n`` low for one cycle with both write valids low before the
                first line, while lines are written and after ``pass_end`` with
-               64 bursts open, the fabric model reset with ``rst_n``, each
-               followed by a checked pass on a new table
+               64 bursts open, the fabric model held in reset through e + 1,
+               each followed by a checked pass on a new table
 registers      Every register on both ``cfg_clk`` phases, write strobes,
                unmapped and read-only addresses, START while busy, pointer-table
                access during and between passes and in the cycle of a START,
