@@ -18,8 +18,11 @@ The function is given in the specification and every port in the interface
 specification. These notes give what the chip needs beyond them. Unless
 another run is named, every figure is from the second release run (Release
 runs record), which was built on commit 388a9c3 and finished on commit
-a82ff1b. The block is not signed off, and its open items are listed in
-section 11.
+a82ff1b. Every database named here was built from the RTL and constraints
+before commit 8803a72, which changed the reset pipelines and gave the SRAMs'
+setup and hold checks their margin. No database of the current RTL has been
+built yet, and the figures will change with the next layout. The block is
+not signed off, and its open items are listed in section 11.
 
 1.1 Hand-off views
 ------------------
@@ -103,12 +106,13 @@ The block's timing rests on the following assumptions about the clock source.
 2.3 Insertion delay
 -------------------
 
-The port budgets count from the mean clock arrival at the port registers
-(section 4.1). The chip's flops on the far side of an interface must therefore
+The port budgets count from the mean clock arrival at the clock's registers
+(section 4.1), and every register on a port path lies within 5% of the
+period of that mean. The chip's flops on the far side of an interface must therefore
 be clocked at that arrival, so the chip's tree reaches the block's clock pin
 earlier than its own leaves by the block's insertion delay. The mean arrivals
 that sign-off measured in the eighth top run, with ``clk`` on the north edge,
-are listed below with the widest spread of a port register from its mean.
+are listed below with the widest spread of a port register from the mean.
 
 =========  ========  ========  ========  ==============  =======================
 Clock      SS        TT        FF        Port registers  Spread at SS (limit)
@@ -119,9 +123,8 @@ cfg_clk    563.3 ps  415.4 ps  328.0 ps  103             16.1 ps (90.9 ps)
 
 Since the two clocks must also be aligned at the pins, the AXI4-Lite master's
 flops are clocked 23.1 ps later than those of the setup unit and the fabric at
-SS, and 17.7 ps earlier at FF. The ``clk`` spread of 63.2 ps at SS is a known
-miss (section 11). The second release run, with ``clk`` on the west edge, read
-674.1 ps for ``clk`` and 724.2 ps for ``cfg_clk`` at SS.
+SS, and 17.7 ps earlier at FF. The ``clk`` spread of 63.2 ps at SS is over
+its limit in that run. Section 11 gives the spread of release 1.0.
 
 The top's views also state the clock-tree paths of both clocks. Those of
 ``clk`` are not consistent (section 10.2), so the chip should take the
@@ -145,7 +148,7 @@ Crossing                   Check  Corner  Worst slack
 ``clk`` to ``cfg_clk``     hold   SS      +11.6 ps
 ``clk`` to ``cfg_clk``     hold   FF      at least +10.3 ps
 ``cfg_clk`` to ``clk``     setup  SS      -7.5 ps, the configuration's write
-                                          word into the pointer SRAM (section 11)
+                                          word into the pointer SRAM
 ``cfg_clk`` to ``clk``     hold   FF      at least +5.5 ps
 =========================  =====  ======  ======================================
 
@@ -225,7 +228,7 @@ Pointer table contents            Kept                             Kept
 -----------
 
 Each budget is the time used outside the block, counted from the mean clock
-arrival at the port registers (section 2.3). The minimum delay is 0 ps on every
+arrival at the clock's registers (section 2.3). The minimum delay is 0 ps on every
 port, every input is driven by a BUFx4_ASAP7_75t_L, and every output drives
 the load given. The budgets of the functional mode are listed below.
 
@@ -285,7 +288,7 @@ selects the scan input of every flop and opens every clock gate. Every input
 and output of both domains has a budget of 30% of the period (3 ns) for input
 and output delay, a minimum of 0 ps and a 4 fF load. Setup passes with
 +6,453.8 ps at SS (``scan_in[7]`` to ``u_tile3/scan_in[2]``). Hold misses by
-6.0 ps at FF on the same endpoint as in the functional mode (section 11).
+6.0 ps at FF on the same endpoint as in the functional mode in that run.
 
 Capture is not a mode of its own. A capture at the shift period is covered by
 the functional mode's checks, which are tighter. The change of ``scan_en``
@@ -668,11 +671,15 @@ section 4.1.
 
 The block is not signed off. In release 1.0 (third release run, commit
 30fe307) the top's ``signoff run --release`` ended in SIGNOFF FAIL with 26
-checks passed, and the tile's in SIGNOFF PASS. The open items and the checks
-that were not made in full are listed below. The timing, clock, flat timing
-and round-trip items are also in the project's list of pending items, and
-the checks not made in full are in the Release runs record. The last two
-items were found in the hand-off views.
+checks passed, and the tile's in SIGNOFF PASS. A later database of the RTL
+before commit 8803a72 (commit 0259fc1, run on the fourth clean run's base,
+not from a clean clone) passed sign-off at both levels, with setup +5.9 ps
+and hold +6.2 ps at the top and flat timing met. No database of the current
+RTL exists. The open items and the checks that were not made in full are
+listed below with release 1.0's figures. Of them, only the round-trip item
+is in the project's list of pending items, and the checks not made in full
+are in the Release runs record. The last two items were found in the
+hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -681,6 +688,11 @@ items were found in the hand-off views.
    * - Item
      - Figure
      - Run
+   * - Layout of the current RTL
+     - Not built. The repair after the top's global route failed to legalize
+       six buffers over a tile near the north edge (DPL-0036), so there is no
+       routed top, sign-off or hand-off of this RTL.
+     - Release runs, run of the reset fixes, commit 7b1a9d2
    * - Setup at SS
      - -44.3 ps on 8 of 9,755 endpoints, the allocation's wire into the grant
        registers at the tiles' pins (``u_merge.tile_grant[15]``); the eighth
@@ -713,7 +725,9 @@ items were found in the hand-off views.
        only, no power model and no layout. The GDS holds empty cells for them.
        Timing through them carries twice the derate, and power and drop count
        2.5 mW for each buffer bank and 1.5 mW for the pointer table, so these
-       figures are estimates.
+       figures are estimates. The current constraints also derate the SRAMs'
+       setup and hold checks by 1.10, which no database has been timed with
+       yet.
      - Every run
    * - Design rules
      - The deck ran on 269 of the die's 1,344 windows. 318,264 markers in 18

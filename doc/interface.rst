@@ -26,7 +26,7 @@ Scan               south  both       17 chains in the shift mode
 ------------------
 
 Each budget is the share of the clock period used outside the block, as input
-delay and as output delay, counted from the mean clock arrival at the port
+delay and as output delay, counted from the mean clock arrival at the clock's
 registers. The minimum delay is 0 ps throughout. Every input is driven by a
 BUFx4_ASAP7_75t_L, and every output drives the load given. The budgets are
 listed below with the time left inside the block after 27 ps of setup

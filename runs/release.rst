@@ -3,13 +3,100 @@ Release runs
 ============
 
 ``make -k signoff`` has run four times from a fresh clone, each time in an
-empty folder with an empty home folder and only the tools' paths set. A
-later run on the fourth run's base, not from a clean clone, is recorded
-first. The
+empty folder with an empty home folder and only the tools' paths set. The
 third run, on commit 30fe307, is release 1.0. It applied the release bars
 (``SIGNOFF_FLAGS=--release``), under which an item on the pending list
 fails instead of staying open. The fourth, on commit 1ef03ff, ran without
-them and is not a release.
+them and is not a release. Two later runs are recorded first: the run of
+the reset fixes, which stopped at the top's global route, and the run on
+the fourth clean run's base, which is the last database that signed off.
+
+Run of the reset fixes
+======================
+
+This run did not finish and is not a release. It was to lay out and sign
+off the RTL of commit 8803a72, whose tiles take the core reset from the
+top's first reset stage, whose write master holds its valids low until the
+core is out of reset, whose AXI4-Lite slave clears its access state while
+``cfg_rst_n`` is low, and whose constraints derate the SRAMs' setup and hold
+checks by 1.10. It ran in a fresh clone in an empty folder with an empty
+home folder, on 8 threads (``SIGNOFF_CORES=4``). The tile was built while
+the clone stood at fc1cc71, whose tile inputs no later commit changes, and
+the clone was then brought forward for the top. Helpers' bench runs and a
+CI run shared the machine.
+
+=====================================  ==========  ===========================
+Part                                   Time        Result
+=====================================  ==========  ===========================
+Tile, synthesis to GDS, views          69 min      0 router markers
+Tile sign-off (4 threads, 8803a72)     23 min      SIGNOFF PASS
+Top on 287ec59, synthesis to global    21 min      GPL-0305, diverged
+placement
+Top on 7b1a9d2, synthesis to clock     12 min
+tree
+Top on 7b1a9d2, global route           11 min      DPL-0036 in the repair
+=====================================  ==========  ===========================
+
+The tile came out as in the release runs: its sign-off passed with 27
+checks and the recorded figures (setup +18.7 ps at SS, hold +1.1 ps at FF,
+7.31 mW, drop 0.187% on VDD and 0.168% on VSS, 0 router markers).
+
+A first top run on 8803a72 placed and reached its clock tree. It was then
+stopped by hand for commit 287ec59, which also cleared the write valids
+with ``rst_n`` itself, so that they fall after the edge that first samples
+it low. That puts a path from the ``rst_n`` pin on the west edge to the
+valid flops on the east edge. Global placement of that netlist did not
+converge:
+
+.. code-block:: text
+
+   [INFO GPL-0041] Total routing overflow: 407.1459
+   [INFO GPL-0042] Number of overflowed tiles: 157940 (40.57%)
+   [INFO GPL-1012] Total routability artificial inflation: 3226.47 (+123.19%)
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+Commit 7b1a9d2 took that change back, so the RTL is 8803a72's again. Its
+placement repeated the first run's exactly (the same database checksums
+from synthesis to detailed placement). The placer's first routability pass
+read an overflow of 1,127.7, against 808 in the release run (top closure
+runs), it reverted to its least congested iteration after a divergence
+warning (GPL-0324), and it ended with 39.5% routability inflation. The
+clock tree passed. Global route then finished without overflow, but with
+684,941 um of wire against 579,815 um in the fourth run from a clean clone,
+and the repair after it stopped the stage:
+
+.. code-block:: text
+
+   [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
+   Rip-up and replace Failure:        6
+   [ERROR DPL-0036] Detailed placement failed.
+   Error: global_route.tcl, 121 DPL-0036
+
+The stage was repeated on the clock tree's database with the failing
+buffers listed. All six are buffers that the repair put into long wires
+at y = 193.0 to 194.4 um, along the north edge over the upper row's tiles
+(x = 331.6 to 335.7 um and 480.2 um), for example:
+
+.. code-block:: text
+
+   wire18251 BUFx16f_ASAP7_75t_L at 335.34 194.4
+     A from wire18252 at 331.56 155.25, Y to wire18250 at 480.168 156.06
+   wire18257 BUFx12_ASAP7_75t_L at 331.56 193.86
+     A from wire18258 at 187.056 152.28, Y to wire18256 at 331.56 194.4
+
+These are the nets that the router takes round a tile through the die's
+edge margin, as the top's routing script describes. The script gives the
+flow's own legalization after the repair a reach of a tile's width and
+height, but the repair legalizes its buffers itself, within the stock
+reach of 500 sites and 100 rows (27 um), which does not reach a row from
+over the middle of a tile. In the fourth run from a clean clone the same
+stage passed with the same scripts on a placement whose global route was
+15% shorter.
+
+Not run: the top's detailed routing, repair chain and sign-off, flat
+timing, the project checks on final databases and the hand-off. No
+database of this RTL exists, so the targets table and the integration notes
+still give the figures of earlier runs, each with its run and commit.
 
 Run on the fourth clean run's base
 ==================================

@@ -472,6 +472,36 @@ means that the stage did not reach that figure.
      - 0
      - 632.45 x 200.07 um
      - `Top closure runs <top_closure.rst>`_, clock-gate enables with logic of their own
+   * - Tile, run of the reset fixes
+     - GDS and sign-off
+     - fc1cc71 (22)
+     - +18.7 (6)
+     - 0.0 (6)
+     - +1.1 (6)
+     - 0
+     - 0
+     - 139.32 x 69.66 um
+     - `Release runs <release.rst>`_, run of the reset fixes
+   * - Top, write valids cleared by rst_n (not kept)
+     - Global placement, diverged
+     - 287ec59
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 632.45 x 200.07 um
+     - `Release runs <release.rst>`_, run of the reset fixes
+   * - Top, run of the reset fixes
+     - Global route, stopped in its repair
+     - 7b1a9d2 (23)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 632.45 x 200.07 um
+     - `Release runs <release.rst>`_, run of the reset fixes
 
 The function runs that decided something are recorded in
 `Mutation runs <mutants.rst>`_, `Virus toggle run <virus_toggle.rst>`_ and
@@ -526,3 +556,10 @@ The function runs that decided something are recorded in
      clean clone (1ef03ff), whose inputs that commit does not change; not a
      run from a clean clone. The sign-off, the checks and the hand-off ran
      again in the same build on 0259fc1, with SIGNOFF PASS at both levels.
+(22) The tile flow ran in a fresh clone of fc1cc71 on 8 threads; its
+     sign-off ran after the clone was brought to 8803a72, whose tile inputs
+     are the same.
+(23) The RTL and constraints of 8803a72; the flow on 8 threads with the
+     tile of the same clone. Global route ended without overflow at
+     684,941 um, and the repair after it failed to legalize six buffers
+     (DPL-0036).
