@@ -690,8 +690,9 @@ hand-off views.
      - Run
    * - Layout of the current RTL
      - Not built. The repair after the top's global route failed to legalize
-       six buffers over a tile near the north edge (DPL-0036), so there is no
-       routed top, sign-off or hand-off of this RTL.
+       six buffers at the full north ends of two channels between the upper
+       tiles (DPL-0036), so there is no routed top, sign-off or hand-off of
+       this RTL.
      - Release runs, run of the reset fixes, commit 7b1a9d2
    * - Setup at SS
      - -44.3 ps on 8 of 9,755 endpoints, the allocation's wire into the grant

@@ -74,8 +74,10 @@ and the repair after it stopped the stage:
 
 The stage was repeated on the clock tree's database with the failing
 buffers listed. All six are buffers that the repair put into long wires
-at y = 193.0 to 194.4 um, along the north edge over the upper row's tiles
-(x = 331.6 to 335.7 um and 480.2 um), for example:
+at y = 193.0 to 194.4 um, at the north end of the channels between the
+upper row's tiles (x = 331.6 to 335.7 um, between ``u_tile1`` and
+``u_tile2``, and 480.2 um, between ``u_tile2`` and ``u_tile3``), where the
+channels' rows are 5.184 um wide and end at y = 194.67 um, for example:
 
 .. code-block:: text
 
@@ -84,14 +86,14 @@ at y = 193.0 to 194.4 um, along the north edge over the upper row's tiles
    wire18257 BUFx12_ASAP7_75t_L at 331.56 193.86
      A from wire18258 at 187.056 152.28, Y to wire18256 at 331.56 194.4
 
-These are the nets that the router takes round a tile through the die's
-edge margin, as the top's routing script describes. The script gives the
-flow's own legalization after the repair a reach of a tile's width and
-height, but the repair legalizes its buffers itself, within the stock
-reach of 500 sites and 100 rows (27 um), which does not reach a row from
-over the middle of a tile. In the fourth run from a clean clone the same
-stage passed with the same scripts on a placement whose global route was
-15% shorter.
+These are chains of buffers on long nets that run along the upper row
+between the channels, which the repair stacks at the channels' north
+ends. The repair legalizes its buffers itself, within the stock reach of
+500 sites and 100 rows (27 um), and found no free site in that part of
+the channels. The top's routing script gives a reach of a tile's width and
+height only to the flow's own legalization after the repair. In the fourth
+run from a clean clone the same stage passed with the same scripts on a
+placement whose global route was 15% shorter.
 
 Not run: the top's detailed routing, repair chain and sign-off, flat
 timing, the project checks on final databases and the hand-off. No

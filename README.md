@@ -28,8 +28,8 @@ and hold checks carry the margin of their typical-only models. The bench's
 A layout of this RTL was started in a fresh clone and stopped at the top's
 global route (release runs, run of the reset fixes). Its tile signed off
 (SIGNOFF PASS, 27 checks), but the repair after the top's global route put
-six buffers over a tile near the north edge, beyond the reach of the
-repair's own legalization (DPL-0036). The top of this commit is therefore
+six buffers at the full north ends of two channels between the upper
+tiles, where its own legalization found no site (DPL-0036). The top of this commit is therefore
 neither laid out nor signed off.
 
 The last database that signed off was built from the earlier RTL: on commit
