@@ -95,6 +95,24 @@ height only to the flow's own legalization after the repair. In the fourth
 run from a clean clone the same stage passed with the same scripts on a
 placement whose global route was 15% shorter.
 
+Two trials from synthesis on the same machine, thread count and tile
+views then separated the causes. Without the SRAMs' check derate the RTL of
+8803a72 placed as badly, so the constraint change is not the cause. The RTL
+of fc1cc71 placed nearly as in the fourth run from a clean clone (579,764
+um of global route against 579,815 um) and passed the global-route stage, so the small RTL change alone moved the placer to a
+worse result. The table lists each trial by its commit; the first row is
+the RTL and constraints before 8803a72.
+
+========================  =================  ==========  ============  ============
+Top from synthesis        First routability  Divergence  Global route  Repair after
+                          overflow           warning                   global route
+========================  =================  ==========  ============  ============
+fc1cc71                   1,077.7            none        579,764 um    passed
+8803a72, no check derate  1,151.7            GPL-0324    not run       not run
+7b1a9d2, 8803a72's RTL    1,127.7            GPL-0324    684,941 um    DPL-0036
+287ec59                   1,120.2            GPL-0305    \-            \-
+========================  =================  ==========  ============  ============
+
 Not run: the top's detailed routing, repair chain and sign-off, flat
 timing, the project checks on final databases and the hand-off. No
 database of this RTL exists, so the targets table and the integration notes
