@@ -22,7 +22,7 @@ core is out of reset, whose AXI4-Lite slave clears its access state while
 checks by 1.10. It ran in a fresh clone in an empty folder with an empty
 home folder, on 8 threads (``SIGNOFF_CORES=4``). The tile was built while
 the clone stood at fc1cc71, whose tile inputs no later commit changes, and
-the clone was then brought forward for the top. Helpers' bench runs and a
+the clone was then brought forward for the top. Bench runs of other work and a
 CI run shared the machine.
 
 =====================================  ==========  ===========================
