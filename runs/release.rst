@@ -95,6 +95,11 @@ height only to the flow's own legalization after the repair. In the fourth
 run from a clean clone the same stage passed with the same scripts on a
 placement whose global route was 15% shorter.
 
+The top after its clock tree, the last database of this run, is shown in
+``runs/img/vsw_top_reset_fixes_cts.png`` (drawn by
+``scripts/layout_picture.tcl`` from ``4_cts.odb``). The six buffers lie at
+the north ends of the two channels on either side of ``u_tile2``.
+
 Two trials from synthesis on the same machine, thread count and tile
 views then separated the causes. Without the SRAMs' check derate the RTL of
 8803a72 placed as badly, so the constraint change is not the cause. The RTL
