@@ -114,6 +114,17 @@ export IO_PLACER_H          = M4 M6
 export IO_PLACER_V          = M5 M7
 export PLACE_DENSITY        = 0.60
 
+# The placer's step bound (its maximum phi coefficient). With the stock
+# 1.05 the top's placement diverged in every run a few iterations after
+# the AXI4 band finished spreading ahead of the rest (GPL-0324), and went
+# back to an earlier, less spread snapshot: at an overflow of 0.113 in one
+# run and 0.192 in the next, after a small RTL change, whose global route
+# then grew from 579,764 to 684,941 um. A bound of 1.02 spreads more slowly,
+# ends at an overflow under 0.10 without a divergence on that netlist and
+# keeps the routability inflation at 12% rather than 39% (run of the reset
+# fixes).
+export MAX_PLACE_STEP_COEF  = 1.02
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
