@@ -101,11 +101,19 @@ export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
 # spine at their pin edges during global placement (widths in um), and the
 # bands are lifted before legalization. The grant registers are placed at
 # the tiles' pins and held there until then.
+#
+# The AXI4 master's registers gather at the band's west edge, toward the
+# buffer SRAMs. With a 110 um band that edge lay at x = 517 um, in front of
+# the pins of u_tile3 and u_tile7 (x = 536 to 577 um): all 844 of its cells
+# stood at x = 510 to 540 um, global route used every horizontal track of
+# the spine at x = 510 to 520 um, and 331 nets went round through the die's
+# north and south margins, whose buffers have no row to stand in
+# (DPL-0036). The 45 um band ends 5 um east of those pins.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/regions.tcl
 export PRE_GLOBAL_PLACE_TCL         = $(DESIGN_DIR)/pin_registers.tcl
 export PRE_DETAIL_PLACE_TCL         = $(DESIGN_DIR)/regions_release.tcl
 export TOP_LINK_REGION_WIDTH        = 80
-export TOP_AXI_REGION_WIDTH         = 110
+export TOP_AXI_REGION_WIDTH         = 45
 
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pin_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan.tcl
