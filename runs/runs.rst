@@ -502,6 +502,26 @@ means that the stage did not reach that figure.
      - \-
      - 632.45 x 200.07 um
      - `Release runs <release.rst>`_, run of the reset fixes
+   * - Top, placer step bound 1.02
+     - Global route, stopped in its repair
+     - 18e4b6f (24)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 632.45 x 200.07 um
+     - `Release runs <release.rst>`_, second run of the reset fixes
+   * - Top, AXI4 band of 45 um
+     - GDS and sign-off
+     - 2580b6a (25)
+     - -10.3
+     - -10.3
+     - -1.0
+     - 0
+     - 0
+     - 632.45 x 200.07 um
+     - `Release runs <release.rst>`_, second run of the reset fixes
 
 The function runs that decided something are recorded in
 `Mutation runs <mutants.rst>`_, `Virus toggle run <virus_toggle.rst>`_ and
@@ -563,3 +583,11 @@ The function runs that decided something are recorded in
      tile of the same clone. Global route ended without overflow at
      684,941 um, and the repair after it failed to legalize six buffers
      (DPL-0036).
+(24) The RTL and constraints of 8803a72 with the placer's step bound of
+     1.02; the top from synthesis on 8 threads with the tile of the run of
+     the reset fixes. Global route ended without overflow at 650,907 um, and
+     the repair after it failed to legalize 128 buffers (DPL-0036).
+(25) The same, with the AXI4 band of 45 um, from global placement on with
+     the synthesis and floorplan of (24). The slack figures are the flow's
+     final report of the threshold-swapped variant on its extracted wires;
+     hold is the slow corner's reading, the worse of the two.
