@@ -20,9 +20,10 @@ another run is named, every figure is from the second release run (Release
 runs record), which was built on commit 388a9c3 and finished on commit
 a82ff1b. Every database named here was built from the RTL and constraints
 before commit 8803a72, which changed the reset pipelines and gave the SRAMs'
-setup and hold checks their margin. No database of the current RTL has been
-built yet, and the figures will change with the next layout. The block is
-not signed off, and its open items are listed in section 11.
+setup and hold checks their margin. The one routed database of the current
+RTL failed sign-off and was not handed off (section 11), so none of its
+figures is given here, and the figures will change with the next layout.
+The block is not signed off, and its open items are listed in section 11.
 
 1.1 Hand-off views
 ------------------
@@ -674,8 +675,8 @@ The block is not signed off. In release 1.0 (third release run, commit
 checks passed, and the tile's in SIGNOFF PASS. A later database of the RTL
 before commit 8803a72 (commit 0259fc1, run on the fourth clean run's base,
 not from a clean clone) passed sign-off at both levels, with setup +5.9 ps
-and hold +6.2 ps at the top and flat timing met. No database of the current
-RTL exists. The open items and the checks that were not made in full are
+and hold +6.2 ps at the top and flat timing met. The one routed database
+of the current RTL failed the top's sign-off. The open items and the checks that were not made in full are
 listed below with release 1.0's figures. Of them, only the round-trip item
 is in the project's list of pending items, and the checks not made in full
 are in the Release runs record. The last two items were found in the
@@ -689,11 +690,11 @@ hand-off views.
      - Figure
      - Run
    * - Layout of the current RTL
-     - Not built. The repair after the top's global route failed to legalize
-       six buffers at the full north ends of two channels between the upper
-       tiles (DPL-0036), so there is no routed top, sign-off or hand-off of
-       this RTL.
-     - Release runs, run of the reset fixes, commit 7b1a9d2
+     - Routed with 0 router markers, not signed off. The top's sign-off
+       failed on setup (-10.3 ps at SS on one endpoint), hold (-0.95 ps at
+       SS on one endpoint) and the AXI4 port registers' clock spread
+       (87.2 ps against 45.5 ps). There is no hand-off of this RTL.
+     - Release runs, second run of the reset fixes, commit 2580b6a
    * - Setup at SS
      - -44.3 ps on 8 of 9,755 endpoints, the allocation's wire into the grant
        registers at the tiles' pins (``u_merge.tile_grant[15]``); the eighth

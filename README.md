@@ -17,20 +17,23 @@ built in ASAP7 for 1.1 GHz as a top level with eight hardened copies of one
 (release runs, third release run). Its tile signed off, and its top failed
 on setup (-44.3 ps), register clock-pin slew and port-register skew.
 
-The RTL and constraints of this commit have not yet been signed off as a
-layout. Since commit 8803a72 the tiles take the core reset from the top's
-first reset stage, so that they and the top's own logic are reset at the
-same edges, the write master holds its valids low until the core is out of
+The RTL and constraints of this commit are laid out but not signed off.
+Since commit 8803a72 the tiles take the core reset from the top's first
+reset stage, so that they and the top's own logic are reset at the same
+edges, the write master holds its valids low until the core is out of
 reset, the AXI4-Lite slave gives no response to an access whose handshake
 falls on the edge that first samples `cfg_rst_n` low, and the SRAMs' setup
 and hold checks carry the margin of their typical-only models. The bench's
 `reset_pulse` and `cfg_reset` runs fail on the RTL before that commit.
-A layout of this RTL was started in a fresh clone and stopped at the top's
-global route (release runs, run of the reset fixes). Its tile signed off
-(SIGNOFF PASS, 27 checks), but the repair after the top's global route put
-six buffers at the full north ends of two channels between the upper
-tiles, where its own legalization found no site (DPL-0036). The top of this commit is therefore
-neither laid out nor signed off.
+The second run of the reset fixes (release runs) laid this RTL out with the
+top's placement settings of commits 18e4b6f and 2580b6a. Its tile signed
+off (SIGNOFF PASS, 27 checks). Its top routed with 0 router markers, and
+its sign-off ended in SIGNOFF FAIL on setup (-10.3 ps at SS, one
+endpoint), hold (-0.95 ps at SS, one endpoint), the AXI4 port registers'
+clock spread (87.2 ps against 45.5 ps), the levels check (the tile was not
+signed off again after two RTL files were rewritten in that clone) and the
+record. The project checks, flat timing and the hand-off have not run on
+that database. The top of this commit is therefore not signed off.
 
 The last database that signed off was built from the earlier RTL: on commit
 0259fc1, in the build of the fourth run from a clean clone and not from a
@@ -61,11 +64,12 @@ its commit.
 ## Targets
 
 The targets of the specification are listed below with the measured figure,
-the run that gave it and the commit it was run on. Open: a layout and
-sign-off of the top with this commit's RTL, and the write master's full rate
+the run that gave it and the commit it was run on. Open: a signed-off
+layout of the top with this commit's RTL, and the write master's full rate
 at a 128-cycle round trip. The top's layout figures come from the RTL before
-commit 8803a72, timed without the SRAMs' check margin. The other targets
-below are met.
+commit 8803a72, timed without the SRAMs' check margin. The layout of this
+commit's RTL misses the timing and clock targets, as the status above
+says. The other targets below are met.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
