@@ -102,13 +102,11 @@ export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
 # bands are lifted before legalization. The grant registers are placed at
 # the tiles' pins and held there until then.
 #
-# The AXI4 master's registers gather at the band's west edge, toward the
-# buffer SRAMs. With a 110 um band that edge lay at x = 517 um, in front of
-# the pins of u_tile3 and u_tile7 (x = 536 to 577 um): all 844 of its cells
-# stood at x = 510 to 540 um, global route used every horizontal track of
-# the spine at x = 510 to 520 um, and 331 nets went round through the die's
-# north and south margins, whose buffers have no row to stand in
-# (DPL-0036). The 45 um band ends 5 um east of those pins.
+# The AXI4 master's registers gather at their band's west edge. At 110 um
+# that edge stood in front of the pins of u_tile3 and u_tile7 and filled the
+# spine's horizontal tracks there, so nets went round through the die's
+# margins, where the repair's buffers find no row. The 45 um band ends east
+# of those pins.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/regions.tcl
 export PRE_GLOBAL_PLACE_TCL         = $(DESIGN_DIR)/pin_registers.tcl
 export PRE_DETAIL_PLACE_TCL         = $(DESIGN_DIR)/regions_release.tcl
@@ -122,15 +120,10 @@ export IO_PLACER_H          = M4 M6
 export IO_PLACER_V          = M5 M7
 export PLACE_DENSITY        = 0.60
 
-# The placer's step bound (its maximum phi coefficient). With the stock
-# 1.05 the top's placement diverged in every run a few iterations after
-# the AXI4 band finished spreading ahead of the rest (GPL-0324), and went
-# back to an earlier, less spread snapshot: at an overflow of 0.113 in one
-# run and 0.192 in the next, after a small RTL change, whose global route
-# then grew from 579,764 to 684,941 um. A bound of 1.02 spreads more slowly,
-# ends at an overflow under 0.10 without a divergence on that netlist and
-# keeps the routability inflation at 12% rather than 39% (run of the reset
-# fixes).
+# The placer's step bound. With the stock 1.05 the top diverged once the
+# AXI4 band had finished spreading (GPL-0324) and fell back to a snapshot
+# that was not spread; 1.02 converges (release runs, second run of the
+# reset fixes).
 export MAX_PLACE_STEP_COEF  = 1.02
 
 # ----------------------------------------------------------------------------
