@@ -677,9 +677,10 @@ before commit 8803a72 (commit 0259fc1, run on the fourth clean run's base,
 not from a clean clone) passed sign-off at both levels, with setup +5.9 ps
 and hold +6.2 ps at the top and flat timing met. The one routed database
 of the current RTL failed the top's sign-off. The open items and the checks
-that were not made in full are listed below with release 1.0's figures. Of them, only the round-trip item
-is in the project's list of pending items, and the checks not made in full
-are in the Release runs record. The last two items were found in the
+that were not made in full are listed below with release 1.0's figures. Of
+them, the round-trip item and the top's setup, hold and clock-spread misses
+on the current RTL are in the project's list of pending items, and the
+checks not made in full are in the Release runs record. The last two items were found in the
 hand-off views.
 
 .. list-table::
