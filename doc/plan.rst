@@ -691,9 +691,12 @@ The fabric's AXI4 port must be reset together with ``rst_n``.
 START, CLEAR_DONE, CLEAR_ERROR and the pointer-table request each cross from
 ``cfg_clk`` to ``clk`` as a toggle. The core keeps a copy of each toggle, and a
 command acts once when the toggle differs from its copy. While the core is not
-out of reset, and while the configuration domain is in reset as seen from the
-core and for one ``clk`` cycle after, the copies load the toggle values and no
-command acts. A reset of either domain alone therefore creates no command. DONE
+out of reset, while the configuration domain is in reset as seen from the core,
+and for one ``clk`` cycle after either, the copies load the toggle values and no
+command acts. A reset of either domain alone therefore creates no command, and
+an access that the configuration side accepts at the first ``cfg_clk`` edge
+after the core reset edge, whose toggle change reaches the core in the cycle
+after it is out of reset, is discarded. DONE
 and ERROR are sticky levels in the core domain, cleared by their commands and
 read directly by ``vsw_cfg``, as are the two counters. START clears DONE,
 PRIM_COUNT and LINE_COUNT but not ERROR. When an event sets DONE or ERROR in
@@ -701,7 +704,7 @@ the cycle in which its clear acts, the set wins.
 
 A core reset while a pointer-table access is in flight ends the access with
 SLVERR, because the core acknowledges every table request with an error while
-it is not out of reset.
+it is not out of reset and for one ``clk`` cycle after.
 
 11 Registers
 ============

@@ -60,11 +60,15 @@ module vsw_cfg_cmd
   // --------------------------------------------------------------------------
 
   // The copies follow the toggles in every cycle, so a command acts once.
-  // While either domain is in reset, and for one cycle after the
-  // configuration reset, a change is absorbed without acting, so a reset of
-  // one domain alone never creates a command.
+  // While either domain is in reset, and for one cycle after either reset,
+  // a change is absorbed without acting, so a reset of one domain alone
+  // never creates a command. The cycle after the core reset covers an
+  // access that the configuration side accepts at the first cfg_clk edge
+  // after the core reset edge, whose toggle change is first seen here one
+  // cycle after core_out_of_reset rises.
 
   logic  cfg_reset_seen;
+  logic  core_reset_seen;
   logic  command_block;
   logic  start_copy;
   logic  clear_done_copy;
@@ -77,13 +81,14 @@ module vsw_cfg_cmd
 
   always_ff @(posedge clk) begin
     cfg_reset_seen   <= cfg_in_reset;
+    core_reset_seen  <= !core_out_of_reset;
     start_copy       <= cfg_start_toggle;
     clear_done_copy  <= cfg_clear_done_toggle;
     clear_error_copy <= cfg_clear_error_toggle;
     ptr_copy         <= cfg_ptr_toggle;
   end
 
-  assign command_block       = !core_out_of_reset || cfg_in_reset || cfg_reset_seen;
+  assign command_block       = !core_out_of_reset || core_reset_seen || cfg_in_reset || cfg_reset_seen;
   assign start_request       = !command_block && (cfg_start_toggle != start_copy);
   assign clear_done_request  = !command_block && (cfg_clear_done_toggle != clear_done_copy);
   assign clear_error_request = !command_block && (cfg_clear_error_toggle != clear_error_copy);
