@@ -73,7 +73,8 @@
       "+test=cfg_reset",
       "+test=registers",
       "+test=back_to_back",
-      "+test=reset_pulse +case=cfg_reset"
+      "+test=reset_pulse +case=cfg_reset",
+      "+test=reset_accept +case=cfg_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1253,6 +1253,12 @@ reset_pulse    Both resets low for one sampled edge from power-up, then
                first line, while lines are written and after ``pass_end`` with
                64 bursts open, the fabric model held in reset through e + 1,
                each followed by a checked pass on a new table
+reset_accept   ``rst_n`` low for one edge e that is also a ``cfg_clk`` edge,
+               with a START, a PTR_CTRL write and a PTR_BASE read in turn whose
+               handshake falls on e + 2, the first ``cfg_clk`` edge after e:
+               the START answered OKAY and discarded, with STATUS 0 and
+               ``prim_ready`` low for 200 cycles, the table accesses ended with
+               SLVERR and read data 0, then a checked pass on a new table
 registers      Every register on both ``cfg_clk`` phases, write strobes,
                unmapped and read-only addresses, START while busy, pointer-table
                access during and between passes and in the cycle of a START,

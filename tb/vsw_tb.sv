@@ -1786,6 +1786,139 @@ module vsw_tb;
     cut_pass(0, 5, CUT_DRAIN);
   endtask
 
+  // A one-cycle core reset at a clk edge e that is also a cfg_clk edge, with an AXI4-Lite access
+  // presented from two cfg_clk cycles before e and held until its handshake, which the slave
+  // places on e + 2, the first cfg_clk edge after e. The core is out of reset only after that
+  // edge, so the access must not act on the core: a START is discarded and answered OKAY, and a
+  // pointer-table access ends with SLVERR and read data 0, a write leaving the entry at its old
+  // or its new value.
+  localparam int ACCEPT_START       = 0;
+  localparam int ACCEPT_TABLE_WRITE = 1;
+  localparam int ACCEPT_TABLE_READ  = 2;
+
+  task automatic accept_cut(input int kind);
+    logic [11:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [1:0]  response;
+    longint      reset_edge;
+    longint      handshake;
+    int          ready_cycles;
+    string       what;
+
+    case (kind)
+      ACCEPT_START: begin
+        what    = "START";
+        address = REG_COMMAND;
+      end
+      ACCEPT_TABLE_WRITE: begin
+        what      = "PTR_CTRL(5) write";
+        address   = ptr_ctrl_address(5);
+        old_value = {24'(table_first[5]), table_base[5][39:32]};
+        new_value = old_value ^ 32'h0055_5500;
+      end
+      default: begin
+        what    = "PTR_BASE(5) read";
+        address = ptr_base_address(5);
+      end
+    endcase
+    reset_edge = NEVER;
+    handshake  = NEVER;
+    data       = 'x;
+
+    fork
+      begin : master
+        if (kind == ACCEPT_TABLE_READ) begin
+          lite_read(address, data, response);
+        end else begin
+          lite_write(address, (kind == ACCEPT_START) ? CMD_START : new_value, 4'hf, response);
+        end
+      end
+      begin : reset_source
+        // X, the first cfg_clk edge that samples the valids; e = X + 2
+        if (kind == ACCEPT_TABLE_READ) begin
+          @(posedge cfg_clk iff s_axil_arvalid);
+        end else begin
+          @(posedge cfg_clk iff (s_axil_awvalid && s_axil_wvalid));
+        end
+        @(negedge clk);
+        @(negedge clk);
+        reset_edge = cycle + 1;
+        core_pulse(pass_first[0]);
+        // At a rising edge cycle still counts the edges before it
+        @(posedge cfg_clk);
+        if (kind == ACCEPT_TABLE_READ ? (s_axil_arvalid && s_axil_arready)
+                                      : (s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready)) begin
+          handshake = cycle + 1;
+        end
+      end
+    join
+
+    // The START's handshake marks a pass in the bench's own records; none may follow
+    open_pass(-1);
+    $display("bench: %s accepted at cycle %0d after a one-cycle core reset at cycle %0d", what, handshake,
+             reset_edge);
+    if (handshake == NEVER || handshake != reset_edge + 2) begin
+      fail($sformatf("%s: the handshake did not fall on e + 2, the first cfg_clk edge after the reset edge e",
+                     what));
+    end
+    case (kind)
+      ACCEPT_START: begin
+        if (response !== OKAY) begin
+          fail($sformatf("START accepted at e + 2: response %s, expected OKAY", response_name(response)));
+        end
+      end
+      ACCEPT_TABLE_WRITE: begin
+        if (response !== SLVERR) begin
+          fail($sformatf("%s accepted at e + 2: response %s, expected SLVERR", what, response_name(response)));
+        end
+        lite_read(address, data, response);
+        if (response !== OKAY || (data !== old_value && data !== new_value)) begin
+          fail($sformatf("%s accepted at e + 2: entry reads 0x%08h %s, expected 0x%08h or 0x%08h OKAY", what,
+                         data, response_name(response), old_value, new_value));
+        end
+        if (data === new_value) begin
+          write_check(address, old_value, 4'hf, OKAY, "PTR_CTRL(5) restored");
+        end
+      end
+      default: begin
+        if (response !== SLVERR || data !== 32'h0) begin
+          fail($sformatf("%s accepted at e + 2: 0x%08h %s, expected 0x00000000 SLVERR", what, data,
+                         response_name(response)));
+        end
+      end
+    endcase
+
+    // No pass: STATUS 0 and prim_ready low until the next START
+    ready_cycles = 0;
+    fork
+      read_check(REG_STATUS, 32'h0, OKAY, $sformatf("STATUS after a %s accepted at e + 2", what));
+      repeat (200) begin
+        @(posedge clk);
+        ready_cycles += prim_ready;
+      end
+    join
+    if (ready_cycles != 0) begin
+      fail($sformatf("prim_ready high in %0d of 200 cycles after a %s accepted at e + 2", ready_cycles, what));
+    end
+    read_check(REG_STATUS, 32'h0, OKAY, $sformatf("STATUS 200 cycles after a %s accepted at e + 2", what));
+  endtask
+
+  task automatic run_reset_accept();
+    fabric_profile(100, 100, 0, 0, 16, 48, 0);
+    lite_order = 0;
+    program_table(0, 0);
+    write_config(config_word(pass_bin_size[0], 0));
+    accept_cut(ACCEPT_START);
+    accept_cut(ACCEPT_TABLE_WRITE);
+    accept_cut(ACCEPT_TABLE_READ);
+
+    // The block runs a full pass on a new table after the three cuts
+    open_pass(0);
+    plain_pass(0, 1, 0, 1);
+  endtask
+
   task automatic run_cfg_reset();
     logic [31:0] status;
     longint      limit;
@@ -2100,6 +2233,7 @@ module vsw_tb;
       "core_reset":   run_core_reset();
       "cfg_reset":    run_cfg_reset();
       "reset_pulse":  run_reset_pulse();
+      "reset_accept": run_reset_accept();
       "registers":    run_registers();
       "back_to_back": begin
                         fabric_profile(100, 85, 0, 0, 0, 64, 0);
