@@ -138,17 +138,130 @@ proc tree_feeds { net count {x {}} {y {}} } {
   return $feeds
 }
 
-# Distance in dbu from a point to the nearest cell pin of a net
-proc net_distance { net x y } {
+# Buffer-fed branch nets of a tree, root included: the nets that feed other
+# buffers and no register. Clock gates end the walk.
+proc tree_branch_nets { root } {
+  set nets  {}
+  set queue [list $root]
+  for {set next 0} {$next < [llength $queue]} {incr next} {
+    set net      [lindex $queue $next]
+    set branch   0
+    set children {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        set branch -1
+        break
+      }
+      set output [[output_pin $inst] getNet]
+      if {$output ne "NULL"} {
+        set branch 1
+        lappend children $output
+      }
+    }
+    if {$branch == 1} {
+      lappend nets $net
+      lappend queue {*}$children
+    }
+  }
+  return $nets
+}
+
+# Mean slow-corner arrival at the loads of a net
+proc net_arrival { net } {
+  set values {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend values [clock_arrival [pin_name $iterm] slow]
+    }
+  }
+  return [lindex [spread $values] 0]
+}
+
+# Feeds for a late entry at a point in dbu, from latest to earliest: its own
+# net and the nets above it within TOP_CLOCK_FEED_REACH (tree_feeds), then
+# branch nets of the tree anywhere on the die. The builder hangs leaves on
+# branches up to 120 um away, and some on another branch than the nearest:
+# on the placed top of 8803a72's RTL the latest leaves, 43 to 80 ps after
+# the register mean at the slow corner, hung on branch nets 80 to 120 um
+# away, from the AXI4 band at the east end and from the spine's middle on a
+# branch of the east half, with no net above them within the reach, and
+# the AXI4 port registers on them stayed up to 65 ps late through every
+# later step (release runs, third run of the reset fixes). A
+# branch net farther than the reach is brought to the point through BUFx12f
+# repeaters at most the reach apart, so that no new wire is longer than the
+# tree scripts' other feeds. The branch nets whose arrival lies from 10 to
+# 160 ps before that of the entry's own net are taken in bins of 25 ps, the
+# nearest of each bin, at most count of them. Repeaters that no choice uses
+# are removed with remove_unloaded_clock_buffers.
+proc branch_feeds { root net x y name count } {
+  set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach  [expr {$::env(TOP_CLOCK_FEED_REACH) * $dbu}]
+  set feeds  [tree_feeds $net 5 $x $y]
+  set latest [expr {[net_arrival [lindex $feeds end]] - 10.0}]
+  set own    [net_arrival $net]
+  set bins   [dict create]
+  foreach branch [tree_branch_nets $root] {
+    if {[lsearch -exact $feeds $branch] >= 0 || [string match *_express_* [$branch getName]]} {
+      continue
+    }
+    set arrival [net_arrival $branch]
+    if {$arrival > $latest || $arrival < $own - 160.0} {
+      continue
+    }
+    set bin      [expr {int(($own - $arrival) / 25.0)}]
+    set distance [net_distance $branch $x $y]
+    if {![dict exists $bins $bin] || $distance < [lindex [dict get $bins $bin] 1]} {
+      dict set bins $bin [list $branch $distance $arrival]
+    }
+  }
+  set taken 0
+  foreach bin [lsort -integer [dict keys $bins]] {
+    if {$taken >= $count} {
+      break
+    }
+    lassign [dict get $bins $bin] branch distance arrival
+    set feed    $branch
+    set repeats [expr {max(0, int(ceil($distance / double($reach))) - 1)}]
+    if {$repeats > 0} {
+      lassign [nearest_pin $branch $x $y] from_x from_y
+      for {set step 1} {$step <= $repeats} {incr step} {
+        set fraction [expr {$step / double($repeats + 1)}]
+        set repeater [place_buffer BUFx12f_ASAP7_75t_L ${name}_express_${taken}_$step                         [expr {$from_x + ($x - $from_x) * $fraction}] [expr {$from_y + ($y - $from_y) * $fraction}]]
+        set output   [odb::dbNet_create [ord::get_db_block] ${name}_express_${taken}_${step}_net]
+        $output setSigType CLOCK
+        [input_pin $repeater] connect $feed
+        [output_pin $repeater] connect $output
+        set feed $output
+      }
+    }
+    lappend feeds $feed
+    incr taken
+  }
+  return $feeds
+}
+
+# The cell pin of a net nearest to a point in dbu: its location and
+# distance, or an empty list for a net without cell pins
+proc nearest_pin { net x y } {
   set nearest {}
   foreach iterm [$net getITerms] {
     lassign [[$iterm getInst] getLocation] pin_x pin_y
     set length [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-    if {$nearest eq {} || $length < $nearest} {
-      set nearest $length
+    if {$nearest eq {} || $length < [lindex $nearest 2]} {
+      set nearest [list $pin_x $pin_y $length]
     }
   }
-  return [expr {$nearest eq {} ? 1e12 : $nearest}]
+  return $nearest
+}
+
+# Distance in dbu from a point to the nearest cell pin of a net
+proc net_distance { net x y } {
+  set nearest [nearest_pin $net $x $y]
+  return [expr {$nearest eq {} ? 1e12 : [lindex $nearest 2]}]
 }
 
 # The cell of a list nearest to a point in dbu, and its distance
@@ -517,9 +630,11 @@ proc gather_leaf_outliers { root reach } {
 
 # Moves the leaf buffers of a tree's free branch whose registers arrive on
 # average more than a tolerance from the register mean (slow corner), in one
-# direction: late leaves ("late") are fed from up to four buffer levels
-# above their own feed, early ones ("early") from their own feed behind up
-# to four delay buffers, whichever brings their registers nearest the mean.
+# direction: late leaves ("late") are fed from a net above their own feed or
+# another branch net (branch_feeds), early ones ("early") from their own
+# feed behind up to four delay buffers, whichever brings their registers
+# nearest the mean. A late leaf's feed is counted from its own net (0)
+# towards earlier ones.
 # The tree builder left the free registers of the fifth top run spread from
 # 700 to 840 ps at its own estimate, against a mean of 738 ps, and the
 # latest leaf launched the tiles' grant registers 89 ps after the mean once
@@ -554,7 +669,8 @@ proc balance_register_leaves { root tag tolerance direction } {
     set name  clkbuf_leaf_${tag}_$index
     if {$direction eq "late"} {
       lappend entries [dict merge [delay_chain $name clknet_leaf_${tag}_$index $x $y 0] \
-                         [dict create input $input above [tree_feeds [$input getNet] 5 $x $y] pins $names]]
+                         [dict create input $input above [branch_feeds $root [$input getNet] $x $y $name 5] \
+                            pins $names]]
     } else {
       lappend entries [dict merge [delay_chain $name clknet_leaf_${tag}_$index $x $y] \
                          [dict create input $input above [list [$input getNet]] pins $names]]
@@ -570,6 +686,8 @@ proc balance_register_leaves { root tag tolerance direction } {
     puts [format "Register leaf %-36s %4d pins, feed %d above its own, %d delay buffers: %.1f ps against a mean of %.1f ps" \
             [[[dict get $entry input] getInst] getName] [llength [dict get $entry pins]] {*}$choice $arrival $mean]
   }
+  puts "Feed repeaters left without loads and removed: [remove_unloaded_clock_buffers]"
+  estimate_parasitics -placement
   return [llength $entries]
 }
 
