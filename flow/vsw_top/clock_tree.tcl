@@ -190,22 +190,18 @@ proc net_arrival { net } {
 # away, from the AXI4 band at the east end and from the spine's middle on a
 # branch of the east half, with no net above them within the reach, and
 # the AXI4 port registers on them stayed up to 65 ps late through every
-# later step (release runs, third run of the reset fixes). A
-# branch net farther than the reach is brought to the point through BUFx12f
-# repeaters at most the reach apart, so that no new wire is longer than the
-# tree scripts' other feeds. The branch nets whose arrival lies from 10 to
-# 160 ps before that of the entry's own net are taken in bins of 25 ps, the
-# nearest of each bin, at most count of them. Repeaters that no choice uses
-# are removed with remove_unloaded_clock_buffers.
-proc branch_feeds { root net x y name count } {
-  set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
-  set reach  [expr {$::env(TOP_CLOCK_FEED_REACH) * $dbu}]
+# later step (release runs, third run of the reset fixes). The branch nets
+# whose arrival lies from 10 to 160 ps before that of the entry's own net
+# are taken in bins of 25 ps, the nearest of each bin, at most count of
+# them. branch_plan chooses them, for every entry before any is built,
+# since a repeater that hangs on a net changes its arrival.
+proc branch_plan { root net x y count } {
   set feeds  [tree_feeds $net 5 $x $y]
   set latest [expr {[net_arrival [lindex $feeds end]] - 10.0}]
   set own    [net_arrival $net]
   set bins   [dict create]
   foreach branch [tree_branch_nets $root] {
-    if {[lsearch -exact $feeds $branch] >= 0 || [string match *_express_* [$branch getName]]} {
+    if {[lsearch -exact $feeds $branch] >= 0} {
       continue
     }
     set arrival [net_arrival $branch]
@@ -215,28 +211,40 @@ proc branch_feeds { root net x y name count } {
     set bin      [expr {int(($own - $arrival) / 25.0)}]
     set distance [net_distance $branch $x $y]
     if {![dict exists $bins $bin] || $distance < [lindex [dict get $bins $bin] 1]} {
-      dict set bins $bin [list $branch $distance $arrival]
+      dict set bins $bin [list $branch $distance]
     }
   }
-  set taken 0
+  set plan {}
   foreach bin [lsort -integer [dict keys $bins]] {
-    if {$taken >= $count} {
-      break
+    if {[llength $plan] < $count} {
+      lappend plan [dict get $bins $bin]
     }
-    lassign [dict get $bins $bin] branch distance arrival
-    set feed    $branch
+  }
+  return [dict create feeds $feeds plan $plan]
+}
+
+# Builds a plan's feeds for an entry at a point in dbu and returns every
+# feed of the entry. A branch net farther than the reach is brought to the
+# point through BUFx12f repeaters at most the reach apart, so that no new
+# wire is longer than the tree scripts' other feeds. Repeaters that no
+# choice uses are removed with remove_unloaded_clock_buffers.
+proc branch_feeds { plan x y name } {
+  set reach [expr {$::env(TOP_CLOCK_FEED_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set feeds [dict get $plan feeds]
+  set taken 0
+  foreach choice [dict get $plan plan] {
+    lassign $choice feed distance
     set repeats [expr {max(0, int(ceil($distance / double($reach))) - 1)}]
-    if {$repeats > 0} {
-      lassign [nearest_pin $branch $x $y] from_x from_y
-      for {set step 1} {$step <= $repeats} {incr step} {
-        set fraction [expr {$step / double($repeats + 1)}]
-        set repeater [place_buffer BUFx12f_ASAP7_75t_L ${name}_express_${taken}_$step                         [expr {$from_x + ($x - $from_x) * $fraction}] [expr {$from_y + ($y - $from_y) * $fraction}]]
-        set output   [odb::dbNet_create [ord::get_db_block] ${name}_express_${taken}_${step}_net]
-        $output setSigType CLOCK
-        [input_pin $repeater] connect $feed
-        [output_pin $repeater] connect $output
-        set feed $output
-      }
+    lassign [nearest_pin $feed $x $y] from_x from_y
+    for {set step 1} {$step <= $repeats} {incr step} {
+      set fraction [expr {$step / double($repeats + 1)}]
+      set repeater [place_buffer BUFx12f_ASAP7_75t_L ${name}_express_${taken}_$step \
+                      [expr {$from_x + ($x - $from_x) * $fraction}] [expr {$from_y + ($y - $from_y) * $fraction}]]
+      set output   [odb::dbNet_create [ord::get_db_block] ${name}_express_${taken}_${step}_net]
+      $output setSigType CLOCK
+      [input_pin $repeater] connect $feed
+      [output_pin $repeater] connect $output
+      set feed $output
     }
     lappend feeds $feed
     incr taken
@@ -648,8 +656,15 @@ proc balance_register_leaves { root tag tolerance direction } {
       dict set free $name 1
     }
   }
-  set entries {}
+  # Leaves in name order, so that the new cells' names repeat from run to run
+  set chosen {}
   foreach leaf [lsort -unique [dict get $walk leaves]] {
+    lappend chosen [list [$leaf getName] $leaf]
+  }
+  set plans   {}
+  set entries {}
+  foreach pair [lsort -index 0 $chosen] {
+    set leaf  [lindex $pair 1]
     set input [input_pin $leaf]
     set names {}
     foreach iterm [[[output_pin $leaf] getNet] getITerms] {
@@ -665,16 +680,23 @@ proc balance_register_leaves { root tag tolerance direction } {
       continue
     }
     lassign [$leaf getLocation] x y
-    set index [llength $entries]
+    set index [llength $plans]
     set name  clkbuf_leaf_${tag}_$index
     if {$direction eq "late"} {
-      lappend entries [dict merge [delay_chain $name clknet_leaf_${tag}_$index $x $y 0] \
-                         [dict create input $input above [branch_feeds $root [$input getNet] $x $y $name 5] \
-                            pins $names]]
+      lappend plans [list $name $index $x $y $input $names [branch_plan $root [$input getNet] $x $y 5]]
     } else {
       lappend entries [dict merge [delay_chain $name clknet_leaf_${tag}_$index $x $y] \
                          [dict create input $input above [list [$input getNet]] pins $names]]
+      lappend plans {}
     }
+  }
+  foreach item $plans {
+    if {![llength $item]} {
+      continue
+    }
+    lassign $item name index x y input names plan
+    lappend entries [dict merge [delay_chain $name clknet_leaf_${tag}_$index $x $y 0] \
+                       [dict create input $input above [branch_feeds $plan $x $y $name] pins $names]]
   }
 
   if {![llength $entries]} {

@@ -314,6 +314,17 @@ puts [format "cfg_clk behind %d buffers, against clk at the registers: %+.1f ps 
 foreach {root tag} [list $core_root core $cfg_root cfg] {
   puts "Port registers moved on the $tag tree: [balance_port_registers $root $tag 15.0]"
 }
+
+# The port registers' buffers hang on nets above the leaves and load them,
+# which slows every branch below: in one clock tree of commit 051ead1's
+# scripts the link port's gate, balanced at 599.4 ps, read 624.4 ps after
+# the step, and its 208 port registers up to 51 ps after the register mean
+# (release runs, third run of the reset fixes). A second pass of both steps
+# left it at 627.3 ps. The gates are therefore balanced once more, last: a
+# gate moves one clock pin, where the port step moves up to 70 registers.
+foreach {root tag} [list $core_root core $cfg_root cfg] {
+  puts "Clock gates moved again on the $tag tree: [balance_clock_gates $root ${tag}_again 10.0]"
+}
 puts "Clock buffers left without loads and removed: [remove_unloaded_clock_buffers]"
 estimate_parasitics -placement
 
