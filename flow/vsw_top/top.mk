@@ -74,6 +74,8 @@ top-bumps: top-floorplan
 #               again
 #   eco_round2  late port registers taken higher up the tree again
 #               (eco_ports.tcl, tolerance TOP_ROUND2_PORT_TOLERANCE in ps),
+#               crowded clock leaves given a larger buffer
+#               (eco_leaves.tcl, both through eco_round2.tcl),
 #               slew, setup and hold repair on round 1's extracted wires,
 #               routed again with the unchanged clock wires kept
 #   eco         threshold swaps on round 2's extracted wires, which change
@@ -85,6 +87,7 @@ TOP_PORT_SCRIPTS = flow/lib/timing_update.tcl flow/vsw_top/eco_ports.tcl flow/vs
 TOP_ECO_SCRIPTS  = flow/lib/eco.tcl flow/vsw_top/eco_clocks.tcl flow/vsw_top/eco_sinks.tcl flow/vsw_top/eco_enables.tcl \
                    $(TOP_PORT_SCRIPTS)
 TOP_ECO_MARGINS  = ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_ROUTE_ATTEMPTS=3
+TOP_ROUND2_SCRIPTS = flow/vsw_top/eco_round2.tcl flow/vsw_top/eco_leaves.tcl
 TOP_ROUND2_PORT_TOLERANCE = 30
 TOP_VT_MARGINS   = ECO_VT_SETUP_MARGIN=3 ECO_VT_HOLD_GUARD=10 ECO_VT_HOLD_MARGIN=3 ECO_VT_PASSES=8
 TOP_ROUND_RESULTS = build/vsw_top/results/asap7/vsw_top/eco_round
@@ -102,10 +105,10 @@ $(TOP_ROUND_RESULTS)1/6_final.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_f
 	  RUN_LOG_NAME_STEM=5_eco run
 	$(TOP_FLOW) FLOW_VARIANT=eco_round1 do-6_report
 
-$(TOP_ROUND_RESULTS)2/6_final.odb: $(TOP_ROUND_RESULTS)1/6_final.odb flow/lib/eco.tcl $(TOP_PORT_SCRIPTS)
+$(TOP_ROUND_RESULTS)2/6_final.odb: $(TOP_ROUND_RESULTS)1/6_final.odb flow/lib/eco.tcl $(TOP_PORT_SCRIPTS) $(TOP_ROUND2_SCRIPTS)
 	$(call TOP_ECO_VARIANT,eco_round2)
 	$(TOP_FLOW) FLOW_VARIANT=eco_round2 ECO_DATABASE=$(TOP_ROUND_RESULTS)1/6_final.odb \
-	  ECO_SPEF=$(TOP_ROUND_RESULTS)1/6_final.spef $(TOP_ECO_MARGINS) ECO_PRE_REPAIR_TCL=flow/vsw_top/eco_ports.tcl \
+	  ECO_SPEF=$(TOP_ROUND_RESULTS)1/6_final.spef $(TOP_ECO_MARGINS) ECO_PRE_REPAIR_TCL=flow/vsw_top/eco_round2.tcl \
 	  TOP_ECO_PORT_TOLERANCE=$(TOP_ROUND2_PORT_TOLERANCE) RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_eco run
 	$(TOP_FLOW) FLOW_VARIANT=eco_round2 do-6_report
 
