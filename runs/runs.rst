@@ -522,6 +522,26 @@ means that the stage did not reach that figure.
      - 0
      - 632.45 x 200.07 um
      - `Release runs <release.rst>`_, second run of the reset fixes
+   * - Top, branch feeds for late clock leaves
+     - GDS and sign-off
+     - 1f19635 (26)
+     - +10.1
+     - 0.0
+     - +7.6
+     - 0
+     - 0
+     - 632.45 x 200.07 um
+     - `Release runs <release.rst>`_, third run of the reset fixes
+   * - Top, crowded clock leaves split
+     - GDS and sign-off
+     - 111d90a (27)
+     - +24.8
+     - 0.0
+     - -2.8
+     - 0
+     - 0
+     - 632.45 x 200.07 um
+     - `Release runs <release.rst>`_, fourth run of the reset fixes
 
 The function runs that decided something are recorded in
 `Mutation runs <mutants.rst>`_, `Virus toggle run <virus_toggle.rst>`_ and
@@ -591,3 +611,14 @@ The function runs that decided something are recorded in
      the synthesis and floorplan of (24). The slack figures are the flow's
      final report of the threshold-swapped variant on its extracted wires;
      hold is the slow corner's reading, the worse of the two.
+(26) The RTL and constraints of 3b71f35 with the clock tree scripts of
+     1f19635, from the clock tree on, with the synthesis and placement of
+     3b71f35 and the tile of (25). The slack figures are the flow's final
+     report of the threshold-swapped variant; hold is the fast corner's
+     reading, the worse of the two. Sign-off failed on register clock-pin
+     slew at TT (62 pins) and on a pending row that nothing failed under.
+(27) A fresh clone of 111d90a: the RTL and constraints of 3b71f35 with the
+     flow of dbf9329, from synthesis, with the tile built in the same
+     clone. The slack figures are the flow's final report of the
+     threshold-swapped variant; hold is the fast corner's reading. Sign-off
+     failed on that one hold path, at FF in both modes.
