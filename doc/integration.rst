@@ -15,15 +15,17 @@ edge. The scan ports are on the south edge. Supplies come from bumps over the
 whole area of the block.
 
 The function is given in the specification and every port in the interface
-specification. These notes give what the chip needs beyond them. Unless
-another run is named, every figure is from the second release run (Release
-runs record), which was built on commit 388a9c3 and finished on commit
-a82ff1b. Every database named here was built from the RTL and constraints
-before commit 8803a72, which changed the reset pipelines and gave the SRAMs'
-setup and hold checks their margin. The one routed database of the current
-RTL failed sign-off and was not handed off (section 11), so none of its
-figures is given here, and the figures will change with the next layout.
-The block is not signed off, and its open items are listed in section 11.
+specification. These notes give what the chip needs beyond them. The
+database that ``make handoff`` packs is that of the fourth run of the reset
+fixes (Release runs record): the RTL and constraints of commit 3b71f35 with
+the flow of commit dbf9329. Its sign-off status is given in section 11.
+The clock figures of section 2, the port figures of sections 4.2 and 4.3,
+the supply figures of section 6, the scan chains of section 7.2 and the
+figures of sections 10 and 11 are from that database, and so are the drop
+maps of the hand-off. Unless another run is named, the other figures are
+from the second release run (Release runs record), on the RTL before commit
+8803a72, and were not measured again on the handed-off database: pin spans,
+bumps and supply straps.
 
 1.1 Hand-off views
 ------------------
@@ -77,8 +79,8 @@ the slow view states.
 =========  =====  =====  ==========  ===========  ==========  ===========
 Pin        Edge   Layer  Functional  Shift        Duty cycle  Capacitance
 =========  =====  =====  ==========  ===========  ==========  ===========
-clk        north  M5     909 ps      10 ns        50%         15.5 fF
-cfg_clk    north  M7     1818 ps     10 ns        50%         12.4 fF
+clk        north  M5     909 ps      10 ns        50%         16.1 fF
+cfg_clk    north  M7     1818 ps     10 ns        50%         12.5 fF
 =========  =====  =====  ==========  ===========  ==========  ===========
 
 In the shift mode both clocks run at 10 ns (100 MHz) with their rising edges
@@ -87,7 +89,7 @@ scan shifts, not half of it.
 
 Every flop captures on the rising edge. The clock gates are ASAP7 ICG cells,
 whose latch is open while the clock is low, so both phases count. The minimum
-pulse width check passes with 230.6 ps of slack at SS.
+pulse width check passes with 327.6 ps of slack at SS.
 
 2.2 What the block assumes of the source
 ----------------------------------------
@@ -112,24 +114,24 @@ The port budgets count from the mean clock arrival at the clock's registers
 period of that mean. The chip's flops on the far side of an interface must therefore
 be clocked at that arrival, so the chip's tree reaches the block's clock pin
 earlier than its own leaves by the block's insertion delay. The mean arrivals
-that sign-off measured in the eighth top run, with ``clk`` on the north edge,
-are listed below with the widest spread of a port register from the mean.
+that sign-off measured on the handed-off database are listed below, with
+the number of registers on port paths and the widest spread of one of them
+from the mean at SS.
 
 =========  ========  ========  ========  ==============  =======================
 Clock      SS        TT        FF        Port registers  Spread at SS (limit)
 =========  ========  ========  ========  ==============  =======================
-clk        540.2 ps  415.1 ps  345.7 ps  408             63.2 ps (45.5 ps)
-cfg_clk    563.3 ps  415.4 ps  328.0 ps  103             16.1 ps (90.9 ps)
+clk        554.6 ps  428.7 ps  359.0 ps  407             26.0 ps (45.5 ps)
+cfg_clk    555.0 ps  410.5 ps  326.2 ps  107             10.8 ps (90.9 ps)
 =========  ========  ========  ========  ==============  =======================
 
-Since the two clocks must also be aligned at the pins, the AXI4-Lite master's
-flops are clocked 23.1 ps later than those of the setup unit and the fabric at
-SS, and 17.7 ps earlier at FF. The ``clk`` spread of 63.2 ps at SS is over
-its limit in that run. Section 11 gives the spread of release 1.0.
+Since the two clocks must also be aligned at the pins, the AXI4-Lite
+master's flops are clocked 0.4 ps later than the core's at SS and 32.8 ps
+earlier at FF.
 
-The top's views also state the clock-tree paths of both clocks. Those of
-``clk`` are not consistent (section 10.2), so the chip should take the
-insertion delay from the table above.
+The top's views also state the clock-tree paths of both clocks (section
+10.2). The chip should take the insertion delay from the table above, which
+is the mean over the registers that the port budgets count from.
 
 2.4 Crossings between the clocks
 --------------------------------
@@ -145,17 +147,16 @@ the fifth path's slack is given as a bound.
 =========================  =====  ======  ======================================
 Crossing                   Check  Corner  Worst slack
 =========================  =====  ======  ======================================
-``clk`` to ``cfg_clk``     setup  SS      +130.8 ps
-``clk`` to ``cfg_clk``     hold   SS      +11.6 ps
-``clk`` to ``cfg_clk``     hold   FF      at least +10.3 ps
-``cfg_clk`` to ``clk``     setup  SS      -7.5 ps, the configuration's write
-                                          word into the pointer SRAM
-``cfg_clk`` to ``clk``     hold   FF      at least +5.5 ps
+``clk`` to ``cfg_clk``     setup  SS      +132.5 ps
+``clk`` to ``cfg_clk``     hold   SS      at least +27.1 ps
+``clk`` to ``cfg_clk``     hold   FF      at least +13.6 ps
+``cfg_clk`` to ``clk``     setup  SS      at least +34.9 ps
+``cfg_clk`` to ``clk``     hold   FF      at least +7.2 ps
 =========================  =====  ======  ======================================
 
-The block therefore tolerates no delay of ``cfg_clk`` against ``clk`` while the
-setup miss stands, and an advance of at least 5.5 ps. The exact tolerance has
-not been measured.
+The block therefore tolerates a delay of ``cfg_clk`` against ``clk`` of at
+least 13.6 ps and an advance of at least 7.2 ps, read from the bounds
+above. The exact tolerance has not been measured.
 
 3 Resets
 ========
@@ -263,20 +264,21 @@ proves this on the routed netlists (section 10.3).
 4.2 Input pin capacitance
 -------------------------
 
-Most inputs present at most 3.4 fF in the slow view. The inputs above 5 fF are
-listed below. ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]`` are not
-connected inside, because the address is decoded on bits 11:2.
+Most inputs present at most 5.0 fF in the slow view of the fourth run of the
+reset fixes. The inputs above 5 fF are listed below.
+``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]`` are not connected inside,
+because the address is decoded on bits 11:2.
 
-=================  ==================
-Input              Capacitance
-=================  ==================
-clk                15.5 fF
-cfg_clk            12.4 fF
-rst_n              11.6 fF
-m_axi_wready       18.5 fF
-m_axi_bvalid       7.5 fF
-scan_in[15:0]      5.7 to 31.7 fF
-=================  ==================
+=====================================  ==================
+Input                                  Capacitance
+=====================================  ==================
+clk                                    16.1 fF
+cfg_clk                                12.5 fF
+m_axi_wready                           5.2 fF
+s_axil_wdata[29]                       20.3 fF
+s_axil_wdata[31], [4], [28]            5.1 to 6.4 fF
+scan_in[15:0]                          5.4 to 34.4 fF
+=====================================  ==================
 
 Each of ``scan_in[15:0]`` leads into the first chain of a tile, and its
 capacitance includes the top's wire to that tile.
@@ -287,9 +289,9 @@ capacitance includes the top's wire to that tile.
 In the shift mode both clocks run at 10 ns and ``scan_en`` is held at 1, which
 selects the scan input of every flop and opens every clock gate. Every input
 and output of both domains has a budget of 30% of the period (3 ns) for input
-and output delay, a minimum of 0 ps and a 4 fF load. Setup passes with
-+6,453.8 ps at SS (``scan_in[7]`` to ``u_tile3/scan_in[2]``). Hold misses by
-6.0 ps at FF on the same endpoint as in the functional mode in that run.
+and output delay, a minimum of 0 ps and a 4 fF load. On the handed-off
+database setup passes with +6,519.2 ps at SS (``scan_in[15]`` into
+``u_tile7``), and hold misses by 2.8 ps at FF on the one path of section 11.
 
 Capture is not a mode of its own. A capture at the shift period is covered by
 the functional mode's checks, which are tighter. The change of ``scan_en``
@@ -426,15 +428,16 @@ The supply figures are listed below.
 =================================  ==============================  =============
 Figure                             Value                           Limit
 =================================  ==============================  =============
-Power on the virus workload, TT    111.9 mW, with each tile at     none
+Power on the virus workload, TT    109.18 mW, with each tile at    none
                                    7.312 mW and the SRAMs counted
                                    at 11.5 mW
-Static drop of the top, VDD        1.909% (13.4 mV)                2.0%
-Static drop of the top, VSS        1.897% (13.3 mV)                2.0%
+Static drop of the top, VDD        1.60% (11.2 mV)                 2.0%
+Static drop of the top, VSS        1.48% (10.4 mV)                 2.0%
 Static drop of the tile            0.187% VDD, 0.168% VSS          0.4%
 =================================  ==============================  =============
 
-The drops were measured at the virus power with ideal sources at 832 VDD and
+The top's figures are the sign-off's on the handed-off database. The drops
+were measured at the virus power with ideal sources at 832 VDD and
 784 VSS feed points, 2.5 um apart along the M9 straps under the pads, so they
 count from the pads to the cells. The limits of the two levels add to 2.4% at
 the virus power, which is the specification's 3% at 1.25 times that power
@@ -472,7 +475,7 @@ Top chain           Clock    Path from scan_in[i] to scan_out[i]            Flop
 ==================  =======  =============================================  =====  =========
 
 Each tile chain holds 1,725 flops and inverts (``make check-scan-tile``). Both
-checks passed in the second release run.
+checks passed on the handed-off database.
 
 7.3 Order within a chain
 ------------------------
@@ -626,9 +629,9 @@ The views rest on the following assumptions.
 The tile's LEF holds 282 signal pins on M5 in 40.5 um at the middle of the
 edge that faces the spine, its M6 straps as supply pins, and obstructions over
 M1 to M6. The top's clock tree aims each tile's clock pin at the top's register
-mean less the tile's own insertion delay. In the seventh top run, which is the
-second release run, the target was 455.8 ps at SS, and ``u_tile4`` and
-``u_tile1`` stayed 42.9 ps and 31.5 ps late (Top routing run record).
+mean less the tile's own insertion delay. In the flow's final report of the
+handed-off database the tiles' registers are clocked -15.2 to +12.6 ps from the
+top's register mean at SS.
 
 10.2 Top views
 --------------
@@ -644,10 +647,9 @@ inputs are the exception, since each leads straight into a tile.
 The LEF's obstruction covers the whole die on M1 to M9, including the
 keep-out, and its supply pins are the M8 and M9 straps.
 
-The clock-tree path arcs of ``clk`` are not consistent. In the slow view its
-maximum on the rising edge (453.2 ps) lies below its minimum (564.0 ps), and in
-the fast view the maximum on the falling edge (360.8 ps) lies below the minimum
-(404.1 ps). The views were not read back by another tool in the release run.
+The views state the clock-tree paths of both clocks. In the slow view of the
+handed-off database the rising edge of ``clk`` spans 262.5 to 574.5 ps and that
+of ``cfg_clk`` 514.8 to 547.7 ps. The views were not read back by another tool.
 
 10.3 Flat timing
 ----------------
@@ -655,33 +657,27 @@ the fast view the maximum on the falling edge (360.8 ps) lies below the minimum
 Sign-off times the top through the tile's Liberty view. ``make check-flat``
 times the top again with the eight tiles' netlists and parasitics in place of
 the views, in both modes at the slow and fast corners, and it is the check of
-the hierarchy. In the second release run it failed. Setup in the functional
-mode at the slow corner read -96.8 ps over 213 endpoints, from the merge's
-grant flops into ``u_tile7``'s output-queue data flops, 86.5 ps worse than
-sign-off through the view from the same flop. The grant wires into the tiles
-are long, and their slow edges make the view's single setup values
-optimistic. Hold read -6.0 ps at the fast corner at the same endpoint as
-sign-off, and at least +5.1 ps across the tile boundaries. The shift mode at
-the slow corner passed. In both functional sessions the check found every
-endpoint that a scan input reaches to be the scan input of a flop whose scan
-enable is the constant 0, which is the proof behind the false setup paths of
-section 4.1.
+the hierarchy. On the handed-off database it failed only on the hold path of
+section 11 (-2.8 ps at FF in both modes), with setup +21.1 ps at SS and +57.9
+ps across a tile boundary, and hold +4.7 ps across a tile boundary at FF. In
+both functional sessions the check found every endpoint that a scan input
+reaches to be the scan input of a flop whose scan enable is the constant 0,
+which is the proof behind the false setup paths of section 4.1.
 
 11 Known limits
 ===============
 
-The block is not signed off. In release 1.0 (third release run, commit
-30fe307) the top's ``signoff run --release`` ended in SIGNOFF FAIL with 26
-checks passed, and the tile's in SIGNOFF PASS. A later database of the RTL
-before commit 8803a72 (commit 0259fc1, run on the fourth clean run's base,
-not from a clean clone) passed sign-off at both levels, with setup +5.9 ps
-and hold +6.2 ps at the top and flat timing met. The one routed database
-of the current RTL failed the top's sign-off. The open items and the checks
-that were not made in full are listed below with release 1.0's figures. Of
-them, the round-trip item and the top's setup, hold and clock-spread misses
-on the current RTL are in the project's list of pending items, and the
-checks not made in full are in the Release runs record. The last two items were found in the
-hand-off views.
+The handed-off database is not signed off. Its tile's ``signoff run`` ended
+in SIGNOFF PASS with 27 checks, and its top's in SIGNOFF FAIL with 27 checks
+passed, on one hold path at FF in both modes (below). Release 1.0 (third
+release run, commit 30fe307) is not signed off either: its top failed on
+setup, register clock-pin slew and port-register skew. The last database
+that signed off at both levels was built from the RTL before commit 8803a72
+(commit 0259fc1, run on the fourth clean run's base). The open items and the
+checks that were not made in full are listed below. Of them, the hold miss
+and the round-trip item are in the project's list of pending items, and the
+checks not made in full are in the Release runs record. The last item was
+found in the hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -690,35 +686,26 @@ hand-off views.
    * - Item
      - Figure
      - Run
-   * - Layout of the current RTL
-     - Routed with 0 router markers, not signed off. The top's sign-off
-       failed on setup (-10.3 ps at SS on one endpoint), hold (-0.95 ps at
-       SS on one endpoint) and the AXI4 port registers' clock spread
-       (87.2 ps against 45.5 ps). There is no hand-off of this RTL.
-     - Release runs, second run of the reset fixes, commit 2580b6a
    * - Setup at SS
-     - -44.3 ps on 8 of 9,755 endpoints, the allocation's wire into the grant
-       registers at the tiles' pins (``u_merge.tile_grant[15]``); the eighth
-       top run read -15.5 ps on 2 endpoints
-     - Release 1.0, commit 30fe307
-   * - Hold at FF
-     - Met, +4.7 ps
-     - Release 1.0, commit 30fe307
+     - Met, +24.8 ps in the functional mode, +6,519.2 ps in the shift mode
+     - Release runs, fourth run of the reset fixes
+   * - Hold
+     - -2.8 ps at FF in both modes on one of 9,772 endpoints, the scan stitch
+       from ``u_wcb.line_mask[407]`` to the scan input of
+       ``u_wcb.line_mask[404]``, whose launching clock arrives 61.5 ps before
+       the capturing one; +6.6 ps at SS and +1.4 ps at TT
+     - Release runs, fourth run of the reset fixes
    * - Clock pin slew
-     - 109.3 ps at TT on 19 of 3,653 register clock pins, against 60 ps
-     - Release 1.0, commit 30fe307
+     - Met, 45.5 ps at TT against 60 ps
+     - Release runs, fourth run of the reset fixes
    * - Port-register skew
-     - 59.0 ps at SS on 3 of 408 ``clk`` port registers
-       (``u_wcb.line_mask[37]`` at 599.1 ps against a mean of 540.2 ps),
-       against 45.5 ps
-     - Release 1.0, commit 30fe307
-   * - Slew limit
-     - Met, no pin over 320 ps
-     - Release 1.0, commit 30fe307
+     - Met, ``clk`` 26.0 ps and ``cfg_clk`` 10.8 ps at SS
+     - Release runs, fourth run of the reset fixes
    * - Flat timing
-     - Setup -44.3 ps at the slow corner on 8 endpoints, the same paths as
-       sign-off through the tile's view; hold met (+4.7 ps)
-     - Release 1.0, commit 30fe307
+     - Failed on the same hold path, -2.8 ps at FF in both modes; setup
+       +21.1 ps at SS, across tile boundaries setup +57.9 ps and hold
+       +4.7 ps
+     - Release runs, fourth run of the reset fixes
    * - Write master round trip
      - Full rate up to 126 cycles against the 128 that the architecture plan
        asked for, and 0.9846 beats per cycle at 128 (section 8.2)
@@ -726,35 +713,31 @@ hand-off views.
    * - SRAMs
      - The five SRAMs are the kit's abstract models, with a typical timing view
        only, no power model and no layout. The GDS holds empty cells for them.
-       Timing through them carries twice the derate, and power and drop count
-       2.5 mW for each buffer bank and 1.5 mW for the pointer table, so these
-       figures are estimates. The current constraints also derate the SRAMs'
-       setup and hold checks by 1.10, which no database has been timed with
-       yet.
+       Timing through them carries twice the derate, their setup and hold
+       checks a derate of 1.10, and power and drop count 2.5 mW for each
+       buffer bank and 1.5 mW for the pointer table, so these figures are
+       estimates.
      - Every run
    * - Design rules
-     - The deck ran on 269 of the die's 1,344 windows. 318,264 markers in 18
-       rules that stock blocks also break were not judged.
-     - Release 1.0, commit 30fe307
+     - The deck ran on 269 of the die's 1,344 windows. It found no marker in the rules that it judges.
+       317,728 markers lie in 18 rules that stock blocks break too and were
+       not judged.
+     - Release runs, fourth run of the reset fixes
    * - LVS
      - The kit has no LVS deck. The metal and vias were traced to the cells'
        pins, no device was extracted, and the tiles were not checked inside at
        the top (the tile's own run checks them).
-     - Second release run, commit a82ff1b
+     - Release runs, fourth run of the reset fixes
    * - Antennas
      - Not checked, because the kit has no antenna rules
-     - Release 1.0, commit 30fe307
+     - Every run
    * - Locked limits
-     - The lock check was not applicable, because the release clone had no
-       locked limits beside it
-     - Release 1.0, commit 30fe307
+     - The lock check was not applicable, because the clone had no locked
+       limits beside it
+     - Release runs, fourth run of the reset fixes
    * - Keep-out in the LEF
      - The LEF's obstruction covers the keep-out on every layer, so the chip
        cannot place the sensor there from the abstract alone (section 6.1)
-     - Hand-off views of the second release run
-   * - Clock-tree arcs of the top's views
-     - Maximum below minimum for ``clk`` in the slow and fast views
-       (section 10.2)
      - Hand-off views of the second release run
 
 The following figures have not been measured: the tolerance to an offset

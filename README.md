@@ -17,30 +17,35 @@ built in ASAP7 for 1.1 GHz as a top level with eight hardened copies of one
 (release runs, third release run). Its tile signed off, and its top failed
 on setup (-44.3 ps), register clock-pin slew and port-register skew.
 
-The RTL and constraints of this commit are laid out but not signed off.
-Since commit 8803a72 the tiles take the core reset from the top's first
-reset stage, so that they and the top's own logic are reset at the same
-edges, the write master holds its valids low until the core is out of
-reset, the AXI4-Lite slave gives no response to an access whose handshake
-falls on the edge that first samples `cfg_rst_n` low, and the SRAMs' setup
-and hold checks carry the margin of their typical-only models. The bench's
-`reset_pulse` and `cfg_reset` runs fail on the RTL before that commit.
-The second run of the reset fixes (release runs) laid this RTL out with the
-top's placement settings of commits 18e4b6f and 2580b6a. Its tile signed
-off (SIGNOFF PASS, 27 checks). Its top routed with 0 router markers, and
-its sign-off ended in SIGNOFF FAIL on setup (-10.3 ps at SS, one
-endpoint), hold (-0.95 ps at SS, one endpoint), the AXI4 port registers'
-clock spread (87.2 ps against 45.5 ps), the levels check (the tile was not
-signed off again after two RTL files were rewritten in that clone) and the
-record. The project checks, flat timing and the hand-off have not run on
-that database. The top of this commit is therefore not signed off.
+**The RTL and constraints of this commit are laid out but not signed off.**
+The fourth run of the reset fixes (release runs) built them in a fresh
+clone of commit 111d90a, in an empty folder with an empty home folder, on 8
+threads, and `make handoff` packs its databases, which the integration
+notes describe. The tile ended in SIGNOFF PASS with 27 checks. The top
+ended in SIGNOFF FAIL on one hold path at FF in both modes: the scan
+stitch from `u_wcb.line_mask[407]` to the scan input of
+`u_wcb.line_mask[404]` misses by 2.8 ps. Its launching register hangs on a
+clock leaf that the second repair round split, which clocks it earlier.
+The top's 27 other checks passed, among them setup (+24.8 ps at SS), the
+register clock-pin slew (45.5 ps at TT) and the port registers' spread
+(26.0 ps at SS). Flat timing failed on the same path alone (setup +21.1 ps at SS), and
+the project checks on the final databases passed, except the write
+master's round trip, a listed miss.
 
-The last database that signed off was built from the earlier RTL: on commit
-0259fc1, in the build of the fourth run from a clean clone and not from a
-clean clone itself, `make -k signoff` ended in SIGNOFF PASS at both levels,
-with setup +5.9 ps at SS and hold +6.2 ps at FF at the top, and flat timing
-passed (release runs, run on the fourth clean run's base). The targets table
-gives each figure with the run and commit that made it.
+The tiles take the core reset from the top's first reset stage, so that
+they and the top's own logic are reset at the same edges. The write master
+holds its valids low until the core is out of reset, the core discards a
+command or table access that the configuration side accepts before the core
+is out of reset, the AXI4-Lite slave gives no response to an access whose
+handshake falls on the edge that first samples `cfg_rst_n` low, and the
+SRAMs' setup and hold checks carry the margin of their typical-only models.
+The bench's `reset_pulse`, `cfg_reset` and `reset_accept` runs drive these
+resets of one cycle.
+
+The last database that signed off was built from the RTL before commit
+8803a72: on commit 0259fc1, in the build of the fourth run from a clean
+clone, `make -k signoff` ended in SIGNOFF PASS at both levels (release runs,
+run on the fourth clean run's base).
 
 Figures marked (E) rest on the SRAMs' abstract models, which have a typical
 timing view only and no power model, and are estimates: timing through the
@@ -64,31 +69,29 @@ its commit.
 ## Targets
 
 The targets of the specification are listed below with the measured figure,
-the run that gave it and the commit it was run on. Open: a signed-off
-layout of the top with this commit's RTL, and the write master's full rate
-at a 128-cycle round trip. The top's layout figures come from the RTL before
-commit 8803a72, timed without the SRAMs' check margin. The layout of this
-commit's RTL misses the timing and clock targets, as the status above
-says. The other targets below are met.
+the run that gave it and the commit it was run on. Open: a signed-off layout of
+the top with this commit's RTL (one hold path at FF misses by 2.8 ps), and
+the write master's full rate at a 128-cycle round trip. The other targets
+below are met.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, setup at SS (placed, before the tree) | 909 ps, WNS >= -45 ps at placement | tile +9.9 ps, top +5.7 ps | tile placement run, 259176f; top placement run, 20c4bfb |
-| Setup and hold at SS and FF, extracted, 5% OCV | slack >= 0 in every mode | tile setup +18.7 ps (SS), hold +1.1 ps (FF); top setup +5.9 ps (SS), hold +6.2 ps (FF) (E); flat across the hierarchy +5.9 ps and +6.1 ps (E) | release runs: run of the reset fixes, 8803a72 (tile); run on the fourth clean run's base, 0259fc1 (top and flat) |
-| Throughput, sustained workload | >= 1.0 primitives per cycle | 1.0000 | bench `test=workload` in the tile's sign-off, release runs, run of the reset fixes, 8803a72 |
-| Coded density, sustained workload | 0.75 to 0.999 bits per bin per primitive | 0.9489 | bench `test=workload` in the tile's sign-off, release runs, run of the reset fixes, 8803a72 |
-| Word latency without contention | <= 16 cycles | 12 cycles, one word in each tile | `make check-latency` in `make test`, CI run of 0beccdb |
+| Setup and hold at SS and FF, extracted, 5% OCV | slack >= 0 in every mode | tile setup +18.7 ps (SS), hold +1.1 ps (FF); top setup +24.8 ps (SS), hold -2.8 ps, one endpoint (FF) (E); flat across the hierarchy +21.1 ps and -2.8 ps on the same endpoint (E) | release runs, fourth run of the reset fixes, 111d90a |
+| Throughput, sustained workload | >= 1.0 primitives per cycle | 1.0000 | bench `test=workload` in the tile's sign-off, release runs, fourth run of the reset fixes, 111d90a |
+| Coded density, sustained workload | 0.75 to 0.999 bits per bin per primitive | 0.9489 | bench `test=workload` in the tile's sign-off, release runs, fourth run of the reset fixes, 111d90a |
+| Word latency without contention | <= 16 cycles | 12 cycles, one word in each tile | `make check-latency` in `make test`, `.ci/run` in a fresh clone of 111d90a |
 | Tile cells | <= 52,000 (planned 26,000) | 33,220 after synthesis | tile sizing run, 259176f |
-| Top cells (own logic) | <= 28,000 (planned 14,000) | 16,652 after synthesis, 13 macros included | release runs, run of the reset fixes, 7b1a9d2 |
-| SLVT share | <= 32% of cells | tile 9.74%, top 5.03%, all levels 9.35% (routed) | `make checks`, release 1.0, 30fe307 |
+| Top cells (own logic) | <= 28,000 (planned 14,000) | 16,684 after synthesis, 13 macros included | release runs, fourth run of the reset fixes, 111d90a |
+| SLVT share | <= 32% of cells | tile 9.74%, top 3.30%, all levels 9.24% (routed) | `make checks`, release runs, fourth run of the reset fixes, 111d90a |
 | Tile outline | 2:1 at 58% starting utilization | 139.32 x 69.66 um with scan, 58% at the floorplan | tile routing run (second run), a2d2626 |
 | Tile routing | M1 to M6, no violation | M2 to M6, 0 router and DRC-deck violations | tile routing run (second run), a2d2626; release 1.0, 30fe307 |
-| Scan flush | every chain shifts | tile 4 x 1,725 flops; top 17 chains, 58,853 flops | `make check-scan-tile` and `check-scan-top`, release 1.0, 30fe307 |
-| Top channels, keep-out, pin sides | <= 10 um, 40 x 40 um, link west, AXI4 east, AXI4-Lite north | met, also on the routed top; `clk` on the north edge since 6d209d1 | `make check-floorplan`, in CI; `make check-floorplan-final`, release 1.0, 30fe307 |
-| Static IR drop at virus power | tile <= 0.4%, top <= 2.0%; both levels together <= 3% at 1.25 times virus power | tile 0.187% VDD, 0.168% VSS; top 1.372% VDD, 1.455% VSS at the bumps (E); together at 1.25 times 1.95% VDD, 2.03% VSS (E, scaled); no hot spot at either level in release 1.0 (`runs/ir_hotspots.rst`) | tile: release runs, run of the reset fixes, 8803a72; top: run on the fourth clean run's base, 0259fc1 |
-| Virus toggle rate | >= 1.5 x workload per flop | 1.913 | `make check-toggle`, release 1.0, 30fe307 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95%; tile 96.7% and 100% | `make test`, CI run of 0beccdb |
-| Control outputs after reset, four-state | no X or Z | none | `make check-reset` in `make test`, CI run of 0beccdb |
+| Scan flush | every chain shifts | tile 4 x 1,725 flops; top 17 chains, 58,853 flops | `make check-scan-tile` and `check-scan-top`, release runs, fourth run of the reset fixes, 111d90a |
+| Top channels, keep-out, pin sides | <= 10 um, 40 x 40 um, link west, AXI4 east, AXI4-Lite north | met, also on the routed top; `clk` on the north edge since 6d209d1 | `make check-floorplan`, in CI; `make check-floorplan-final`, release runs, fourth run of the reset fixes, 111d90a |
+| Static IR drop at virus power | tile <= 0.4%, top <= 2.0%; both levels together <= 3% at 1.25 times virus power | tile 0.187% VDD, 0.168% VSS; top 1.601% VDD, 1.484% VSS at the bumps (E); together at 1.25 times 2.24% VDD, 2.07% VSS (E, scaled); no hot spot at either level in release 1.0 (`runs/ir_hotspots.rst`) | release runs, fourth run of the reset fixes, 111d90a |
+| Virus toggle rate | >= 1.5 x workload per flop | 1.913 | `make check-toggle`, release runs, fourth run of the reset fixes, 111d90a |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95%; tile 96.7% and 100% | `make test`, `.ci/run` in a fresh clone of 111d90a |
+| Control outputs after reset, four-state | no X or Z | none | `make check-reset` in `make test`, `.ci/run` in a fresh clone of 111d90a |
 
 ## Tools
 
