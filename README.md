@@ -22,15 +22,15 @@ The fourth run of the reset fixes (release runs) built them in a fresh
 clone of commit 111d90a, in an empty folder with an empty home folder, on 8
 threads, and `make handoff` packs its databases, which the integration
 notes describe. The tile ended in SIGNOFF PASS with 27 checks. The top
-ended in SIGNOFF FAIL on one hold path at FF in both modes: the scan
-stitch from `u_wcb.line_mask[407]` to the scan input of
-`u_wcb.line_mask[404]` misses by 2.8 ps. Its launching register hangs on a
-clock leaf that the second repair round split, which clocks it earlier.
-The top's 27 other checks passed, among them setup (+24.8 ps at SS), the
-register clock-pin slew (45.5 ps at TT) and the port registers' spread
-(26.0 ps at SS). Flat timing failed on the same path alone (setup +21.1 ps at SS), and
-the project checks on the final databases passed, except the write
-master's round trip, a listed miss.
+ended in SIGNOFF FAIL on one hold path at FF in both modes: the scan stitch
+from `u_wcb.line_mask[407]` to the scan input of `u_wcb.line_mask[404]`
+misses by 2.8 ps. Its launching register hangs on a clock leaf that the
+second repair round split, which clocks it earlier. The top's 27 other
+checks passed, among them setup (+24.8 ps at SS), the register clock-pin
+slew (45.5 ps at TT) and the port registers' spread (26.0 ps at SS). Flat
+timing failed on the same path alone (setup +21.1 ps at SS), and the
+project checks on the final databases passed, except the write master's
+round trip, a listed miss.
 
 The tiles take the core reset from the top's first reset stage, so that
 they and the top's own logic are reset at the same edges. The write master
@@ -69,10 +69,10 @@ its commit.
 ## Targets
 
 The targets of the specification are listed below with the measured figure,
-the run that gave it and the commit it was run on. Open: a signed-off layout of
-the top with this commit's RTL (one hold path at FF misses by 2.8 ps), and
-the write master's full rate at a 128-cycle round trip. The other targets
-below are met.
+the run that gave it and the commit it was run on. Open: a signed-off
+layout of the top with this commit's RTL (one hold path at FF misses by 2.8
+ps), and the write master's full rate at a 128-cycle round trip. The other
+targets below are met.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
