@@ -4,10 +4,10 @@
 
 # Runs once a round, in a flow variant of its own. It reads a routed, filled
 # block with its extracted parasitics (ECO_DATABASE, ECO_SPEF: the base
-# variant's for the first round, the first round's final database for the
-# second), repairs slew, setup and hold, routes the block again and writes
-# the variant's 6_1_fill.odb, from which the stock final report and GDS
-# steps go on.
+# variant's for the first round, the previous round's final database for
+# each later one), repairs slew, setup and hold, routes the block again
+# and writes the variant's 6_1_fill.odb, from which the stock final report
+# and GDS steps go on.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DATABASE)

@@ -66,7 +66,7 @@ top-bumps: top-floorplan
 # Repair on the routed top
 # ----------------------------------------------------------------------------
 
-# The routed, extracted top is repaired in three stages, each in a flow
+# The routed, extracted top is repaired in four stages, each in a flow
 # variant of its own with its final report (top closure runs):
 #   eco_round1  clock tree edits on the extracted wires (eco_clocks.tcl),
 #               clock-gate enables with logic of their own
@@ -78,7 +78,12 @@ top-bumps: top-floorplan
 #               (eco_leaves.tcl, both through eco_round2.tcl),
 #               slew, setup and hold repair on round 1's extracted wires,
 #               routed again with the unchanged clock wires kept
-#   eco         threshold swaps on round 2's extracted wires, which change
+#   eco_round3  slew, setup and hold repair on round 2's extracted wires,
+#               with no clock edit, routed again with the clock wires
+#               kept: round 2 repairs hold on estimates of the leaves
+#               that it splits, and the routed leaves can move a
+#               register's arrival by a few ps
+#   eco         threshold swaps on round 3's extracted wires, which change
 #               no wire, then the GDS
 # The sign-off, the views and the hand-off read variant eco.
 TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
@@ -112,9 +117,15 @@ $(TOP_ROUND_RESULTS)2/6_final.odb: $(TOP_ROUND_RESULTS)1/6_final.odb flow/lib/ec
 	  TOP_ECO_PORT_TOLERANCE=$(TOP_ROUND2_PORT_TOLERANCE) RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_eco run
 	$(TOP_FLOW) FLOW_VARIANT=eco_round2 do-6_report
 
-$(TOP_FINAL_RESULTS)/6_final.odb: $(TOP_ROUND_RESULTS)2/6_final.odb flow/lib/eco_vt.tcl flow/lib/timing_update.tcl
+$(TOP_ROUND_RESULTS)3/6_final.odb: $(TOP_ROUND_RESULTS)2/6_final.odb flow/lib/eco.tcl
+	$(call TOP_ECO_VARIANT,eco_round3)
+	$(TOP_FLOW) FLOW_VARIANT=eco_round3 ECO_DATABASE=$(TOP_ROUND_RESULTS)2/6_final.odb \
+	  ECO_SPEF=$(TOP_ROUND_RESULTS)2/6_final.spef $(TOP_ECO_MARGINS) RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_eco run
+	$(TOP_FLOW) FLOW_VARIANT=eco_round3 do-6_report
+
+$(TOP_FINAL_RESULTS)/6_final.odb: $(TOP_ROUND_RESULTS)3/6_final.odb flow/lib/eco_vt.tcl flow/lib/timing_update.tcl
 	$(call TOP_ECO_VARIANT,eco)
-	$(TOP_ECO_FLOW) ECO_DATABASE=$(TOP_ROUND_RESULTS)2/6_final.odb ECO_SPEF=$(TOP_ROUND_RESULTS)2/6_final.spef \
+	$(TOP_ECO_FLOW) ECO_DATABASE=$(TOP_ROUND_RESULTS)3/6_final.odb ECO_SPEF=$(TOP_ROUND_RESULTS)3/6_final.spef \
 	  $(TOP_VT_MARGINS) RUN_SCRIPT=flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=5_eco_vt run
 	$(TOP_ECO_FLOW) do-6_report do-gds
 
