@@ -16,9 +16,9 @@ whole area of the block.
 
 The function is given in the specification and every port in the interface
 specification. These notes give what the chip needs beyond them. The
-database that ``make handoff`` packs is that of the fourth run of the reset
+database that ``make handoff`` packs is that of the fifth run of the reset
 fixes (Release runs record): the RTL and constraints of commit 3b71f35 with
-the flow of commit dbf9329. Its sign-off status is given in section 11.
+the flow of commit 8e487da. It is signed off at both levels (section 11).
 The clock figures of section 2, the port figures of sections 4.2 and 4.3,
 the supply figures of section 6, the scan chains of section 7.2 and the
 figures of sections 10 and 11 are from that database, and so are the drop
@@ -121,12 +121,12 @@ from the mean at SS.
 =========  ========  ========  ========  ==============  =======================
 Clock      SS        TT        FF        Port registers  Spread at SS (limit)
 =========  ========  ========  ========  ==============  =======================
-clk        554.6 ps  428.7 ps  359.0 ps  407             26.0 ps (45.5 ps)
-cfg_clk    555.0 ps  410.5 ps  326.2 ps  107             10.8 ps (90.9 ps)
+clk        555.2 ps  429.2 ps  359.4 ps  407             25.5 ps (45.5 ps)
+cfg_clk    551.8 ps  408.0 ps  324.1 ps  107             10.8 ps (90.9 ps)
 =========  ========  ========  ========  ==============  =======================
 
 Since the two clocks must also be aligned at the pins, the AXI4-Lite
-master's flops are clocked 0.4 ps later than the core's at SS and 32.8 ps
+master's flops are clocked 3.5 ps earlier than the core's at SS and 35.3 ps
 earlier at FF.
 
 The top's views also state the clock-tree paths of both clocks (section
@@ -147,16 +147,17 @@ the fifth path's slack is given as a bound.
 =========================  =====  ======  ======================================
 Crossing                   Check  Corner  Worst slack
 =========================  =====  ======  ======================================
-``clk`` to ``cfg_clk``     setup  SS      +132.5 ps
-``clk`` to ``cfg_clk``     hold   SS      at least +27.1 ps
+``clk`` to ``cfg_clk``     setup  SS      +127.2 ps
+``clk`` to ``cfg_clk``     hold   SS      at least +26.9 ps
 ``clk`` to ``cfg_clk``     hold   FF      at least +13.6 ps
-``cfg_clk`` to ``clk``     setup  SS      at least +34.9 ps
-``cfg_clk`` to ``clk``     hold   FF      at least +7.2 ps
+``cfg_clk`` to ``clk``     setup  SS      at least +24.6 ps
+``cfg_clk`` to ``clk``     hold   FF      +6.9 ps
 =========================  =====  ======  ======================================
 
 The block therefore tolerates a delay of ``cfg_clk`` against ``clk`` of at
-least 13.6 ps and an advance of at least 7.2 ps, read from the bounds
-above. The exact tolerance has not been measured.
+least 13.6 ps, read from the bounds above, and an advance of 6.9 ps, set by
+the hold of the pointer-table request toggle into ``u_cfg_cmd`` at FF. The
+exact tolerance to a delay has not been measured.
 
 3 Resets
 ========
@@ -264,7 +265,7 @@ proves this on the routed netlists (section 10.3).
 4.2 Input pin capacitance
 -------------------------
 
-Most inputs present at most 5.0 fF in the slow view of the fourth run of the
+Most inputs present at most 5.0 fF in the slow view of the fifth run of the
 reset fixes. The inputs above 5 fF are listed below.
 ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]`` are not connected inside,
 because the address is decoded on bits 11:2.
@@ -273,9 +274,8 @@ because the address is decoded on bits 11:2.
 Input                                  Capacitance
 =====================================  ==================
 clk                                    16.1 fF
-cfg_clk                                12.5 fF
-m_axi_wready                           5.2 fF
-s_axil_wdata[29]                       20.3 fF
+cfg_clk                                11.6 fF
+s_axil_wdata[29]                       18.5 fF
 s_axil_wdata[31], [4], [28]            5.1 to 6.4 fF
 scan_in[15:0]                          5.4 to 34.4 fF
 =====================================  ==================
@@ -290,8 +290,9 @@ In the shift mode both clocks run at 10 ns and ``scan_en`` is held at 1, which
 selects the scan input of every flop and opens every clock gate. Every input
 and output of both domains has a budget of 30% of the period (3 ns) for input
 and output delay, a minimum of 0 ps and a 4 fF load. On the handed-off
-database setup passes with +6,519.2 ps at SS (``scan_in[15]`` into
-``u_tile7``), and hold misses by 2.8 ps at FF on the one path of section 11.
+database setup passes with +6,516.3 ps at SS (``scan_in[15]`` into
+``u_tile7``), and hold with +4.9 ps at FF, on the same path as in the
+functional mode.
 
 Capture is not a mode of its own. A capture at the shift period is covered by
 the functional mode's checks, which are tighter. The change of ``scan_en``
@@ -630,7 +631,7 @@ The tile's LEF holds 282 signal pins on M5 in 40.5 um at the middle of the
 edge that faces the spine, its M6 straps as supply pins, and obstructions over
 M1 to M6. The top's clock tree aims each tile's clock pin at the top's register
 mean less the tile's own insertion delay. In the flow's final report of the
-handed-off database the tiles' registers are clocked -15.2 to +12.6 ps from the
+handed-off database the tiles' registers are clocked -15.2 to +11.8 ps from the
 top's register mean at SS.
 
 10.2 Top views
@@ -648,8 +649,8 @@ The LEF's obstruction covers the whole die on M1 to M9, including the
 keep-out, and its supply pins are the M8 and M9 straps.
 
 The views state the clock-tree paths of both clocks. In the slow view of the
-handed-off database the rising edge of ``clk`` spans 262.5 to 574.5 ps and that
-of ``cfg_clk`` 514.8 to 547.7 ps. The views were not read back by another tool.
+handed-off database the rising edge of ``clk`` spans 263.0 to 574.1 ps and that
+of ``cfg_clk`` 512.3 to 545.1 ps. The views were not read back by another tool.
 
 10.3 Flat timing
 ----------------
@@ -657,9 +658,11 @@ of ``cfg_clk`` 514.8 to 547.7 ps. The views were not read back by another tool.
 Sign-off times the top through the tile's Liberty view. ``make check-flat``
 times the top again with the eight tiles' netlists and parasitics in place of
 the views, in both modes at the slow and fast corners, and it is the check of
-the hierarchy. On the handed-off database it failed only on the hold path of
-section 11 (-2.8 ps at FF in both modes), with setup +21.1 ps at SS and +57.9
-ps across a tile boundary, and hold +4.7 ps across a tile boundary at FF. In
+the hierarchy. On the handed-off database it passed in all four sessions,
+with setup +8.5 ps at SS (+55.3 ps across a tile boundary) and hold +4.4 ps
+at FF, on the scan stitch from ``u_tile1`` to a merge register. Sign-off,
+which times the tiles through their view, read +4.9 ps on a path inside the
+top. In
 both functional sessions the check found every endpoint that a scan input
 reaches to be the scan input of a flop whose scan enable is the constant 0,
 which is the proof behind the false setup paths of section 4.1.
@@ -667,17 +670,13 @@ which is the proof behind the false setup paths of section 4.1.
 11 Known limits
 ===============
 
-The handed-off database is not signed off. Its tile's ``signoff run`` ended
-in SIGNOFF PASS with 27 checks, and its top's in SIGNOFF FAIL with 27 checks
-passed, on one hold path at FF in both modes (below). Release 1.0 (third
-release run, commit 30fe307) is not signed off either: its top failed on
-setup, register clock-pin slew and port-register skew. The last database
-that signed off at both levels was built from the RTL before commit 8803a72
-(commit 0259fc1, run on the fourth clean run's base). The open items and the
-checks that were not made in full are listed below. Of them, the hold miss
-and the round-trip item are in the project's list of pending items, and the
-checks not made in full are in the Release runs record. The last item was
-found in the hand-off views.
+The handed-off database is signed off: its tile's ``signoff run`` ended in
+SIGNOFF PASS with 26 checks passed, and its top's with 28. Release 1.0 (third
+release run, commit 30fe307) is not signed off: its top failed on setup,
+register clock-pin slew and port-register skew. The open items and the checks
+that were not made in full are listed below. Of them, the round-trip item is
+in the project's list of pending items, and the checks not made in full are
+in the Release runs record. The last item was found in the hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -687,25 +686,21 @@ found in the hand-off views.
      - Figure
      - Run
    * - Setup at SS
-     - Met, +24.8 ps in the functional mode, +6,519.2 ps in the shift mode
-     - Release runs, fourth run of the reset fixes
+     - Met, +8.5 ps in the functional mode, +6,516.3 ps in the shift mode
+     - Release runs, fifth run of the reset fixes
    * - Hold
-     - -2.8 ps at FF in both modes on one of 9,772 endpoints, the scan stitch
-       from ``u_wcb.line_mask[407]`` to the scan input of
-       ``u_wcb.line_mask[404]``, whose launching clock arrives 61.5 ps before
-       the capturing one; +6.6 ps at SS and +1.4 ps at TT
-     - Release runs, fourth run of the reset fixes
+     - Met, +4.9 ps at FF, +19.6 ps at SS and +13.6 ps at TT in both modes
+     - Release runs, fifth run of the reset fixes
    * - Clock pin slew
-     - Met, 45.5 ps at TT against 60 ps
-     - Release runs, fourth run of the reset fixes
+     - Met, 44.9 ps at TT against 60 ps
+     - Release runs, fifth run of the reset fixes
    * - Port-register skew
-     - Met, ``clk`` 26.0 ps and ``cfg_clk`` 10.8 ps at SS
-     - Release runs, fourth run of the reset fixes
+     - Met, ``clk`` 25.5 ps and ``cfg_clk`` 10.8 ps at SS
+     - Release runs, fifth run of the reset fixes
    * - Flat timing
-     - Failed on the same hold path, -2.8 ps at FF in both modes; setup
-       +21.1 ps at SS, across tile boundaries setup +57.9 ps and hold
-       +4.7 ps
-     - Release runs, fourth run of the reset fixes
+     - Met, setup +8.5 ps at SS and hold +4.4 ps at FF; across tile
+       boundaries setup +55.3 ps and hold +4.4 ps
+     - Release runs, fifth run of the reset fixes
    * - Write master round trip
      - Full rate up to 126 cycles against the 128 that the architecture plan
        asked for, and 0.9846 beats per cycle at 128 (section 8.2)
@@ -720,21 +715,21 @@ found in the hand-off views.
      - Every run
    * - Design rules
      - The deck ran on 269 of the die's 1,344 windows. It found no marker in the rules that it judges.
-       317,728 markers lie in 18 rules that stock blocks break too and were
+       317,899 markers lie in 18 rules that stock blocks break too and were
        not judged.
-     - Release runs, fourth run of the reset fixes
+     - Release runs, fifth run of the reset fixes
    * - LVS
      - The kit has no LVS deck. The metal and vias were traced to the cells'
        pins, no device was extracted, and the tiles were not checked inside at
        the top (the tile's own run checks them).
-     - Release runs, fourth run of the reset fixes
+     - Release runs, fifth run of the reset fixes
    * - Antennas
      - Not checked, because the kit has no antenna rules
      - Every run
    * - Locked limits
      - The lock check was not applicable, because the clone had no locked
        limits beside it
-     - Release runs, fourth run of the reset fixes
+     - Release runs, fifth run of the reset fixes
    * - Keep-out in the LEF
      - The LEF's obstruction covers the keep-out on every layer, so the chip
        cannot place the sensor there from the abstract alone (section 6.1)

@@ -542,6 +542,16 @@ means that the stage did not reach that figure.
      - 0
      - 632.45 x 200.07 um
      - `Release runs <release.rst>`_, fourth run of the reset fixes
+   * - Top, repair round 3
+     - GDS and sign-off
+     - 8e487da (28)
+     - +8.7
+     - 0.0
+     - +4.9
+     - 0
+     - 0
+     - 632.45 x 200.07 um
+     - `Release runs <release.rst>`_, fifth run of the reset fixes
 
 The function runs that decided something are recorded in
 `Mutation runs <mutants.rst>`_, `Virus toggle run <virus_toggle.rst>`_ and
@@ -622,3 +632,7 @@ The function runs that decided something are recorded in
      clone. The slack figures are the flow's final report of the
      threshold-swapped variant; hold is the fast corner's reading. Sign-off
      failed on that one hold path, at FF in both modes.
+(28) The build of (27) up to its second repair round, then the third
+     round of 8e487da and the threshold swaps, in the same clone. The slack figures are the flow's
+     final report of the threshold-swapped variant; hold is the fast
+     corner's reading. Sign-off passed at both levels.

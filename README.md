@@ -17,20 +17,21 @@ built in ASAP7 for 1.1 GHz as a top level with eight hardened copies of one
 (release runs, third release run). Its tile signed off, and its top failed
 on setup (-44.3 ps), register clock-pin slew and port-register skew.
 
-**The RTL and constraints of this commit are laid out but not signed off.**
-The fourth run of the reset fixes (release runs) built them in a fresh
-clone of commit 111d90a, in an empty folder with an empty home folder, on 8
-threads, and `make handoff` packs its databases, which the integration
-notes describe. The tile ended in SIGNOFF PASS with 27 checks. The top
-ended in SIGNOFF FAIL on one hold path at FF in both modes: the scan stitch
-from `u_wcb.line_mask[407]` to the scan input of `u_wcb.line_mask[404]`
-misses by 2.8 ps. Its launching register hangs on a clock leaf that the
-second repair round split, which clocks it earlier. The top's 27 other
-checks passed, among them setup (+24.8 ps at SS), the register clock-pin
-slew (45.5 ps at TT) and the port registers' spread (26.0 ps at SS). Flat
-timing failed on the same path alone (setup +21.1 ps at SS), and the
-project checks on the final databases passed, except the write master's
-round trip, a listed miss.
+**The RTL and constraints of this commit are signed off at both levels.**
+The fifth run of the reset fixes (release runs) ended in SIGNOFF PASS for
+the tile (26 checks passed) and the top (28 checks passed), and `make
+handoff` packs its databases, which the integration notes describe. The run
+continued the build of the fourth run, made in a fresh clone of commit
+111d90a, in an empty folder with an empty home folder, on 8 threads: the
+tile and the top up to its second repair round are that run's, and the
+top's third repair round (commit 8e487da), its threshold swaps, the
+sign-off of both levels, the views, the project checks and the hand-off ran
+anew, on commits 8e487da to ac4d565 (the later two change only the pending
+list and the sign-off record). The top's setup slack is +8.5 ps at SS and
+its hold slack +4.9 ps at FF (E). Flat timing across the hierarchy passed,
+with setup +8.5 ps at SS and hold +4.4 ps at FF on a path out of a tile.
+The project checks on the final databases passed, except the write master's
+round trip, a listed miss. The run applied no release bars.
 
 The tiles take the core reset from the top's first reset stage, so that
 they and the top's own logic are reset at the same edges. The write master
@@ -41,11 +42,6 @@ handshake falls on the edge that first samples `cfg_rst_n` low, and the
 SRAMs' setup and hold checks carry the margin of their typical-only models.
 The bench's `reset_pulse`, `cfg_reset` and `reset_accept` runs drive these
 resets of one cycle.
-
-The last database that signed off was built from the RTL before commit
-8803a72: on commit 0259fc1, in the build of the fourth run from a clean
-clone, `make -k signoff` ended in SIGNOFF PASS at both levels (release runs,
-run on the fourth clean run's base).
 
 Figures marked (E) rest on the SRAMs' abstract models, which have a typical
 timing view only and no power model, and are estimates: timing through the
@@ -69,27 +65,25 @@ its commit.
 ## Targets
 
 The targets of the specification are listed below with the measured figure,
-the run that gave it and the commit it was run on. Open: a signed-off
-layout of the top with this commit's RTL (one hold path at FF misses by 2.8
-ps), and the write master's full rate at a 128-cycle round trip. The other
-targets below are met.
+the run that gave it and the commit it was run on. Open: the write master's
+full rate at a 128-cycle round trip. The other targets below are met.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, setup at SS (placed, before the tree) | 909 ps, WNS >= -45 ps at placement | tile +9.9 ps, top +5.7 ps | tile placement run, 259176f; top placement run, 20c4bfb |
-| Setup and hold at SS and FF, extracted, 5% OCV | slack >= 0 in every mode | tile setup +18.7 ps (SS), hold +1.1 ps (FF); top setup +24.8 ps (SS), hold -2.8 ps, one endpoint (FF) (E); flat across the hierarchy +21.1 ps and -2.8 ps on the same endpoint (E) | release runs, fourth run of the reset fixes, 111d90a |
-| Throughput, sustained workload | >= 1.0 primitives per cycle | 1.0000 | bench `test=workload` in the tile's sign-off, release runs, fourth run of the reset fixes, 111d90a |
-| Coded density, sustained workload | 0.75 to 0.999 bits per bin per primitive | 0.9489 | bench `test=workload` in the tile's sign-off, release runs, fourth run of the reset fixes, 111d90a |
+| Setup and hold at SS and FF, extracted, 5% OCV | slack >= 0 in every mode | tile setup +18.7 ps (SS), hold +1.1 ps (FF); top setup +8.5 ps (SS), hold +4.9 ps (FF) (E); flat across the hierarchy +8.5 ps (SS) and +4.4 ps (FF) (E) | release runs, fifth run of the reset fixes, tile 8e487da, top 67f4b9d |
+| Throughput, sustained workload | >= 1.0 primitives per cycle | 1.0000 | bench `test=workload` in the tile's sign-off, release runs, fifth run of the reset fixes, 8e487da |
+| Coded density, sustained workload | 0.75 to 0.999 bits per bin per primitive | 0.9489 | bench `test=workload` in the tile's sign-off, release runs, fifth run of the reset fixes, 8e487da |
 | Word latency without contention | <= 16 cycles | 12 cycles, one word in each tile | `make check-latency` in `make test`, `.ci/run` in a fresh clone of 111d90a |
 | Tile cells | <= 52,000 (planned 26,000) | 33,220 after synthesis | tile sizing run, 259176f |
-| Top cells (own logic) | <= 28,000 (planned 14,000) | 16,684 after synthesis, 13 macros included | release runs, fourth run of the reset fixes, 111d90a |
-| SLVT share | <= 32% of cells | tile 9.74%, top 3.30%, all levels 9.24% (routed) | `make checks`, release runs, fourth run of the reset fixes, 111d90a |
+| Top cells (own logic) | <= 28,000 (planned 14,000) | 16,684 after synthesis, 13 macros included | release runs, fifth run of the reset fixes, 67f4b9d |
+| SLVT share | <= 32% of cells | tile 9.74%, top 3.29%, all levels 9.24% (routed) | `make checks`, release runs, fifth run of the reset fixes, 67f4b9d |
 | Tile outline | 2:1 at 58% starting utilization | 139.32 x 69.66 um with scan, 58% at the floorplan | tile routing run (second run), a2d2626 |
 | Tile routing | M1 to M6, no violation | M2 to M6, 0 router and DRC-deck violations | tile routing run (second run), a2d2626; release 1.0, 30fe307 |
-| Scan flush | every chain shifts | tile 4 x 1,725 flops; top 17 chains, 58,853 flops | `make check-scan-tile` and `check-scan-top`, release runs, fourth run of the reset fixes, 111d90a |
-| Top channels, keep-out, pin sides | <= 10 um, 40 x 40 um, link west, AXI4 east, AXI4-Lite north | met, also on the routed top; `clk` on the north edge since 6d209d1 | `make check-floorplan`, in CI; `make check-floorplan-final`, release runs, fourth run of the reset fixes, 111d90a |
-| Static IR drop at virus power | tile <= 0.4%, top <= 2.0%; both levels together <= 3% at 1.25 times virus power | tile 0.187% VDD, 0.168% VSS; top 1.601% VDD, 1.484% VSS at the bumps (E); together at 1.25 times 2.24% VDD, 2.07% VSS (E, scaled); no hot spot at either level in release 1.0 (`runs/ir_hotspots.rst`) | release runs, fourth run of the reset fixes, 111d90a |
-| Virus toggle rate | >= 1.5 x workload per flop | 1.913 | `make check-toggle`, release runs, fourth run of the reset fixes, 111d90a |
+| Scan flush | every chain shifts | tile 4 x 1,725 flops; top 17 chains, 58,853 flops | `make check-scan-tile` and `check-scan-top`, release runs, fifth run of the reset fixes, 67f4b9d |
+| Top channels, keep-out, pin sides | <= 10 um, 40 x 40 um, link west, AXI4 east, AXI4-Lite north | met, also on the routed top; `clk` on the north edge since 6d209d1 | `make check-floorplan`, in CI; `make check-floorplan-final`, release runs, fifth run of the reset fixes, 67f4b9d |
+| Static IR drop at virus power | tile <= 0.4%, top <= 2.0%; both levels together <= 3% at 1.25 times virus power | tile 0.187% VDD, 0.168% VSS; top 1.599% VDD, 1.484% VSS at the bumps (E); together at 1.25 times 2.23% VDD, 2.06% VSS (E, scaled); no hot spot at either level in release 1.0 (`runs/ir_hotspots.rst`) | release runs, fifth run of the reset fixes, tile 8e487da, top 67f4b9d |
+| Virus toggle rate | >= 1.5 x workload per flop | 1.913 | `make check-toggle`, release runs, fifth run of the reset fixes, 67f4b9d |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 95%; tile 96.7% and 100% | `make test`, `.ci/run` in a fresh clone of 111d90a |
 | Control outputs after reset, four-state | no X or Z | none | `make check-reset` in `make test`, `.ci/run` in a fresh clone of 111d90a |
 
@@ -119,7 +113,7 @@ both levels, the floorplan and scan-chain check and the SLVT check.
 | `make tile-synth`, `tile-floorplan`, `tile-place`, `tile-cts`, `tile-route`, `tile-final` | Tile flow stages, to GDS |
 | `make tile-views` | Tile LEF and Liberty views for the top, one corner per session (`TILE_VIEWS_FROM=placed` or `cts` for the tile after placement or after its clock tree) |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-finish` | Top flow stages with the tile as a macro, to the stock flow's GDS (flow variant `base`) |
-| `make top-final` | The final top: two rounds of slew, setup and hold repair on the routed, extracted top (flow variants `eco_round1`, with the clock tree edits, and `eco_round2`, with the late port registers' step again), then threshold swaps that change no wire (variant `eco`), with its final report and GDS, which sign-off, the views and the hand-off read |
+| `make top-final` | The final top: three rounds of slew, setup and hold repair on the routed, extracted top (flow variants `eco_round1`, with the clock tree edits, `eco_round2`, with the late port registers' step again and the crowded clock leaves split, and `eco_round3`, with no clock edit), then threshold swaps that change no wire (variant `eco`), with its final report and GDS, which sign-off, the views and the hand-off read |
 | `make top-bumps` | Bump feed points for the top's drop analysis (`signoff/vsw_top_bumps.toml`) |
 | `make early` | `signoff run --early` on the placed tile and the synthesized top |
 | `make check-floorplan` | Floorplan, pin-side, layer, supply, macro and scan-chain targets of both levels |
