@@ -103,25 +103,25 @@ define TOP_ECO_VARIANT
 	cp -r build/vsw_top/objects/asap7/vsw_top/base/. build/vsw_top/objects/asap7/vsw_top/$(1)/
 endef
 
+# Repair round N (eco.tcl in variant eco_roundN) on the final database and
+# parasitics in RESULTS, with the round's own settings, then its report
+# $(call TOP_ECO_ROUND,N,RESULTS,SETTINGS)
+define TOP_ECO_ROUND
+	$(call TOP_ECO_VARIANT,eco_round$(1))
+	$(TOP_FLOW) FLOW_VARIANT=eco_round$(1) ECO_DATABASE=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef \
+	  $(TOP_ECO_MARGINS) $(3) RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_eco run
+	$(TOP_FLOW) FLOW_VARIANT=eco_round$(1) do-6_report
+endef
+
 $(TOP_ROUND_RESULTS)1/6_final.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_ECO_SCRIPTS)
-	$(call TOP_ECO_VARIANT,eco_round1)
-	$(TOP_FLOW) FLOW_VARIANT=eco_round1 ECO_DATABASE=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  $(TOP_ECO_MARGINS) ECO_PRE_REPAIR_TCL=flow/vsw_top/eco_clocks.tcl RUN_SCRIPT=flow/lib/eco.tcl \
-	  RUN_LOG_NAME_STEM=5_eco run
-	$(TOP_FLOW) FLOW_VARIANT=eco_round1 do-6_report
+	$(call TOP_ECO_ROUND,1,$(TOP_RESULTS),ECO_PRE_REPAIR_TCL=flow/vsw_top/eco_clocks.tcl)
 
 $(TOP_ROUND_RESULTS)2/6_final.odb: $(TOP_ROUND_RESULTS)1/6_final.odb flow/lib/eco.tcl $(TOP_PORT_SCRIPTS) $(TOP_ROUND2_SCRIPTS)
-	$(call TOP_ECO_VARIANT,eco_round2)
-	$(TOP_FLOW) FLOW_VARIANT=eco_round2 ECO_DATABASE=$(TOP_ROUND_RESULTS)1/6_final.odb \
-	  ECO_SPEF=$(TOP_ROUND_RESULTS)1/6_final.spef $(TOP_ECO_MARGINS) ECO_PRE_REPAIR_TCL=flow/vsw_top/eco_round2.tcl \
-	  TOP_ECO_PORT_TOLERANCE=$(TOP_ROUND2_PORT_TOLERANCE) RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_eco run
-	$(TOP_FLOW) FLOW_VARIANT=eco_round2 do-6_report
+	$(call TOP_ECO_ROUND,2,$(TOP_ROUND_RESULTS)1,ECO_PRE_REPAIR_TCL=flow/vsw_top/eco_round2.tcl \
+	  TOP_ECO_PORT_TOLERANCE=$(TOP_ROUND2_PORT_TOLERANCE))
 
 $(TOP_ROUND_RESULTS)3/6_final.odb: $(TOP_ROUND_RESULTS)2/6_final.odb flow/lib/eco.tcl
-	$(call TOP_ECO_VARIANT,eco_round3)
-	$(TOP_FLOW) FLOW_VARIANT=eco_round3 ECO_DATABASE=$(TOP_ROUND_RESULTS)2/6_final.odb \
-	  ECO_SPEF=$(TOP_ROUND_RESULTS)2/6_final.spef $(TOP_ECO_MARGINS) RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_eco run
-	$(TOP_FLOW) FLOW_VARIANT=eco_round3 do-6_report
+	$(call TOP_ECO_ROUND,3,$(TOP_ROUND_RESULTS)2,)
 
 $(TOP_FINAL_RESULTS)/6_final.odb: $(TOP_ROUND_RESULTS)3/6_final.odb flow/lib/eco_vt.tcl flow/lib/timing_update.tcl
 	$(call TOP_ECO_VARIANT,eco)
