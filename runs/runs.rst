@@ -633,6 +633,7 @@ The function runs that decided something are recorded in
      threshold-swapped variant; hold is the fast corner's reading. Sign-off
      failed on that one hold path, at FF in both modes.
 (28) The build of (27) up to its second repair round, then the third
-     round of 8e487da and the threshold swaps, in the same clone. The slack figures are the flow's
-     final report of the threshold-swapped variant; hold is the fast
-     corner's reading. Sign-off passed at both levels.
+     round of 8e487da and the threshold swaps, in the same clone. The
+     slack figures are the flow's final report of the threshold-swapped
+     variant; hold is the fast corner's reading. Sign-off passed at both
+     levels.
